@@ -1,7 +1,7 @@
 # Tile-interleave raster router: limits of the specification.
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000
+cells = 50000                      # ceiling: twice the corrected estimate of 25,000 at the 64-tile window
 
 [limits]
 ir_drop_pct = 2.5                  # static drop per rail
@@ -45,9 +45,22 @@ top_supply_layer = "M9"
 
 # THROUGHPUT AND LATENCY
 [[goal]]
-figure = "bench_max_first_flit_cycles"
+figure = "bench_max_first_flit_cycles"   # worst over the bench runs
 max = 13
 
 [[goal]]
-figure = "bench_prim_interval_cycles"
+figure = "bench_max_prim_interval_cycles"
 max = 3.0
+
+# OUTLINE
+# Fixed at RTL freeze: a 1.6:1 rectangle, long from west to east, at 52% starting utilization.
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608
+
+[[goal]]
+figure = "die_area_um2"            # 6,142 um2 of cells and macros at freeze, at 52% of the core, with its ring
+min = 12600
+max = 12900
