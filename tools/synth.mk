@@ -24,7 +24,7 @@ CHECK_LIB_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(CHECK_LIBS),
 # DESIGN
 RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
 RTL_FILES := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
-CONSTRAINTS := $(ROOT)/constraints/func.sdc $(ROOT)/constraints/grade.tcl
+CONSTRAINTS := $(ROOT)/constraints/func.sdc $(ROOT)/constraints/grade.tcl $(ROOT)/constraints/kit_transition.tcl
 NETLIST ?= $(SYNTH_DIR)/tile_router.v
 HINTS ?= $(SYNTH_DIR)/stages
 COUNTS ?= $(SYNTH_DIR)/counts.txt
@@ -34,11 +34,26 @@ COUNTS ?= $(SYNTH_DIR)/counts.txt
 # SYNTHESIS
 synth: $(SYNTH_DIR)/tile_router.v cells
 
-$(SYNTH_DIR)/tile_router.v: $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl
+# The synthesis Tcl cannot run a program and has no zlib, so the kit's least SS max_transition is
+# read once by tclsh and passed in. An SDC line that synthesis cannot run is only a warning
+# (SDC-002), so the log is searched for it and the netlist is refused.
+KIT_TRANSITION := $(ROOT)/constraints/kit_transition.tcl
+
+$(SYNTH_DIR)/kit_transition.txt: $(KIT_TRANSITION) $(wildcard $(LIB_DIR)/*_SS_nldm_*)
+	mkdir -p $(SYNTH_DIR)
+	tclsh $(KIT_TRANSITION) > $@.log 2>&1 || { cat $@.log; rm -f $@; exit 1; }
+	sed -n 's/^grade: kit max_transition \([0-9.]*\) ps.*/\1/p' $@.log > $@
+	@test -s $@ || { echo "synth: no kit transition in $@.log"; rm -f $@; exit 1; }
+	cat $@.log
+
+$(SYNTH_DIR)/tile_router.v: $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR)/kit_transition.txt
 	@test -n "$(RTL)" || { echo "synth: no RTL in $(ROOT)/rtl"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/run.json
-	cd $(ROOT) && gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cd $(ROOT) && GRADE_KIT_TRANSITION_PS=$$(cat $(SYNTH_DIR)/kit_transition.txt) \
+	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@if grep -q 'SDC-002' $(SYNTH_DIR)/synth.log; then \
+	  echo "synth: constraints not applied"; grep 'SDC-002' $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
 
 # CELL COUNTS
 cells: $(NETLIST)

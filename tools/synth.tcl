@@ -59,6 +59,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
+# The kit's transition figure comes from make, since this Tcl cannot read compressed Liberty.
+if {![info exists ::env(GRADE_KIT_TRANSITION_PS)]} {
+    error "synthesis: GRADE_KIT_TRANSITION_PS is not set"
+}
+set ::grade_kit_transition_ps $::env(GRADE_KIT_TRANSITION_PS)
 read_sdc -read_dir /opt/signoff [file join $root constraints func.sdc]
 
 # The port budgets count from the mean clock arrival at the registers. With a tree in the
