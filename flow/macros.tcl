@@ -42,7 +42,9 @@ proc track_below {x} {
 }
 set east_pair [expr {[track_below [expr {$core_right - $output_strip - $macro_width}]] - $channel - $macro_width}]
 set west_pair [expr {[track_below [expr {$east_pair - 2 * $halo - $macro_width}]] - $channel - $macro_width}]
-set north_row [expr {$core_top - $macro_height}]
+# A pin's track lies 0.060 um above the macro's origin, so the origin goes on a multiple of the
+# M4 pitch. The north row then stands up to one pitch below the core edge.
+set north_row [expr {floor(($core_top - $macro_height) / 0.048 + 1e-6) * 0.048}]
 set south_row $core_bottom
 
 foreach {die_index pair_left row} [list 0 $east_pair $north_row 1 $west_pair $north_row \

@@ -41,35 +41,46 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core height is a multiple of eight rows (2.16 um), which is also a
-# multiple of the M4 pitch, so the north macro row can stand flush with the
-# core edge with its pins on track. The width then takes up the rounding so
-# that the utilization stays at its target.
+# The die, ring included, is 1.6:1. The core height is a whole number of rows, chosen among those
+# near the exact solution for the die aspect closest to 1.6, and the width takes up the rounding
+# so that the utilization stays at its target. The north macro row is offset from the core edge
+# to keep its M4 pins on track.
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set height_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set ring [expr {2 * $core_margin}]
+set ideal_height [expr {(-($aspect_ratio - 1.0) * $ring + sqrt(pow(($aspect_ratio - 1.0) * $ring, 2) \
+  + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
+set best_error ""
+for {set rows [expr {int($ideal_height / $row_height) - 3}]} \
+    {$rows <= int($ideal_height / $row_height) + 3} {incr rows} {
+  set height [expr {$rows * $row_height}]
+  set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+  set error [expr {abs(($width + $ring) / ($height + $ring) - $aspect_ratio)}]
+  if {$best_error eq "" || $error < $best_error} {
+    set best_error $error
+    set core_height $height
+    set core_width $width
+  }
+}
 
-# The two macro rows stand flush with the north and south core edges and need
-# at least 16 um between them for the die split logic. A netlist too small to
-# fill the outline at the target keeps the aspect ratio and runs at a lower
-# utilization, which the plan check then rejects.
-set least_height [expr {ceil((2 * $macro_height + 16.0) / $height_step) * $height_step}]
+# The two macro rows need at least 16 um between them for the die split logic. A netlist too
+# small to fill the outline at the target keeps the aspect ratio and runs at a lower utilization,
+# which the plan check then rejects.
+set least_height [expr {ceil((2 * $macro_height + 16.0) / $row_height) * $row_height}]
 if {$core_height < $least_height} {
   set core_height $least_height
-  set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+  set core_width [expr {ceil((($core_height + $ring) * $aspect_ratio - $ring) / $site_width) * $site_width}]
   puts "Outline: the macro rows set the core height, so utilization is below its target"
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + $ring}]
+set die_height [expr {$core_height + $ring}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 
 puts [format "Outline: cells %.1f um2 (%d flip-flops at scan size), macros %.1f um2" \
   $cell_area $flop_count $macro_area]
-puts [format "Outline: core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
-  [expr {100.0 * $utilization}]]
+puts [format "Outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.4f:1, %.1f um2), utilization %.1f%%" \
+  $core_width $core_height [expr {round($core_height / $row_height)}] $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] [expr {100.0 * $utilization}]]

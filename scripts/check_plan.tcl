@@ -100,15 +100,24 @@ set grade [read $stream]
 close $stream
 
 # OUTLINE
+# The die, ring included, is 1.6:1 within 0.5%, long from west to east.
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-result outline [expr {abs($aspect - 1.6) <= 0.032}] \
-  [format "core %.3f x %.3f um, %.3f:1 west to east (1.6:1 within 2%%)" $core_width $core_height $aspect]
+set aspect [expr {$die_width / $die_height}]
+result outline [expr {abs($aspect / 1.6 - 1.0) <= 0.005}] \
+  [format "die %.3f x %.3f um, %.4f:1 west to east (1.6:1 within 0.5%%), core %.3f x %.3f um" \
+    $die_width $die_height $aspect $core_width $core_height]
 
 # UTILIZATION
+# On the floorplan (stage start) the netlist holds the synthesized cells at scan size, which must
+# fill 52% of the core within half a point. Once placed, taps, buffers and the tree come on top.
+if {![info exists ::env(PLAN_STAGE)] || $::env(PLAN_STAGE) ni {start layout}} {
+  error "check_plan: PLAN_STAGE must be start or layout"
+}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -124,9 +133,15 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$utilization >= 0.50 && $utilization <= 0.62}] \
-  [format "%.1f%% of the core (planned 52%%, at most 62%% once placed)" [expr {100.0 * $utilization}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$::env(PLAN_STAGE) eq "start"} {
+  result start_utilization [expr {abs($utilization - 52.0) <= 0.5}] \
+    [format "%.2f%% of the core at the floorplan (52%% within 0.5 point), cells %.1f um2, macros %.1f um2" \
+      $utilization $cell_area $macro_area]
+} else {
+  result utilization [expr {$utilization >= 51.5 && $utilization <= 62.0}] \
+    [format "%.1f%% of the core once placed (at most 62%%)" $utilization]
+}
 
 # QUEUE MACROS
 # Two per die, one MY west of one R0, so that both pin edges face a shared
@@ -163,6 +178,8 @@ foreach die_index {0 1 2 3} {
   set channel [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
   result "die $die_index channel" [expr {$channel >= 12.0 && $channel <= 15.0 && [$west_box yMin] == [$east_box yMin]}] \
     [format "MY then R0, pin edges %.2f um apart (12 to 15)" $channel]
+  # A macro's origin lies on a multiple of the M4 pitch (0.048 um), which puts its pins on track.
+  # The north row stands below the core edge by less than one pitch to reach it.
   if {$die_index < 2} {
     set gap [microns [expr {[$core yMax] - [$west_box yMax]}]]
     set edge north
@@ -170,7 +187,10 @@ foreach die_index {0 1 2 3} {
     set gap [microns [expr {[$west_box yMin] - [$core yMin]}]]
     set edge south
   }
-  result "die $die_index row" [expr {abs($gap) < 0.05}] [format "%.3f um from the %s core edge" $gap $edge]
+  set origin [expr {[$west_box yMin] / (0.048 * $dbu)}]
+  result "die $die_index row" [expr {$gap > -0.001 && $gap < 0.048 && abs($origin - round($origin)) < 1e-6}] \
+    [format "%.3f um from the %s core edge, origin at %.3f um (on the M4 pitch: %s)" $gap $edge \
+      [microns [$west_box yMin]] [expr {abs($origin - round($origin)) < 1e-6 ? "yes" : "no"}]]
   set east_strip [expr {min($east_strip, [microns [expr {[$core xMax] - [$east_box xMax]}]])}]
 }
 result east_strip [expr {$east_strip >= 14.0}] [format "%.2f um between the macros and the east core edge" $east_strip]
@@ -289,66 +309,71 @@ result south_pins [expr {[llength $misplaced] == 0 && abs($clock_offset) < 1.0}]
 # 16 chains from scan_in[i] through SI and QN of each flop to an AND2 with
 # scan_en that drives scan_out[i], every flop in exactly one, of equal length
 # within one flop.
-set flops [dict create]
-set unscanned 0
-foreach inst $cells {
-  set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name]} {
-    dict set flops [$inst getName] 0
-    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+# The chains are stitched after global placement, so the floorplan has none.
+if {$::env(PLAN_STAGE) eq "start"} {
+  puts "SKIP scan_chains: not stitched at the floorplan, checked at stage layout"
+} else {
+  set flops [dict create]
+  set unscanned 0
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[string match SDFH* $name]} {
+      dict set flops [$inst getName] 0
+      if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        incr unscanned
+      }
+    } elseif {[string match DFF* $name]} {
       incr unscanned
     }
-  } elseif {[string match DFF* $name]} {
-    incr unscanned
   }
-}
-set lengths {}
-set broken {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-  set length 0
-  set tail ""
-  while {$net ne "NULL"} {
-    set loads [loads_through_buffers $net]
-    set scan_loads {}
-    foreach iterm $loads {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend scan_loads $iterm
+  set lengths {}
+  set broken {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set tail ""
+    while {$net ne "NULL"} {
+      set loads [loads_through_buffers $net]
+      set scan_loads {}
+      foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend scan_loads $iterm
+        }
       }
-    }
-    if {[llength $scan_loads] == 1} {
-      set flop [[lindex $scan_loads 0] getInst]
-      dict incr flops [$flop getName]
-      incr length
-      set net [[$flop findITerm QN] getNet]
-      continue
-    }
-    foreach iterm $loads {
-      set gate [$iterm getInst]
-      if {[string match AND2* [[$gate getMaster] getName]]
-          && [sink_port [[$gate findITerm Y] getNet]] eq "scan_out\[$chain\]"} {
-        set tail $iterm
+      if {[llength $scan_loads] == 1} {
+        set flop [[lindex $scan_loads 0] getInst]
+        dict incr flops [$flop getName]
+        incr length
+        set net [[$flop findITerm QN] getNet]
+        continue
       }
+      foreach iterm $loads {
+        set gate [$iterm getInst]
+        if {[string match AND2* [[$gate getMaster] getName]]
+            && [sink_port [[$gate findITerm Y] getNet]] eq "scan_out\[$chain\]"} {
+          set tail $iterm
+        }
+      }
+      break
     }
-    break
+    set enable ""
+    if {$tail ne ""} {
+      set other [expr {[[$tail getMTerm] getName] eq "A" ? "B" : "A"}]
+      set enable [source_port [[[$tail getInst] findITerm $other] getNet]]
+    }
+    if {$enable ne "scan_en"} {
+      lappend broken $chain
+    }
+    lappend lengths $length
   }
-  set enable ""
-  if {$tail ne ""} {
-    set other [expr {[[$tail getMTerm] getName] eq "A" ? "B" : "A"}]
-    set enable [source_port [[[$tail getInst] findITerm $other] getNet]]
-  }
-  if {$enable ne "scan_en"} {
-    lappend broken $chain
-  }
-  lappend lengths $length
+  set twice [dict size [dict filter $flops script {name count} {expr {$count > 1}}]]
+  set missed [dict size [dict filter $flops value 0]]
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result scan_chains [expr {[llength $broken] == 0 && $twice == 0 && $missed == 0 && $unscanned == 0 && $spread <= 1}] \
+    "[dict size $flops] flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
+   chains broken: $broken, flops in no chain $missed, in two $twice, without scan $unscanned"
 }
-set twice [dict size [dict filter $flops script {name count} {expr {$count > 1}}]]
-set missed [dict size [dict filter $flops value 0]]
-set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-result scan_chains [expr {[llength $broken] == 0 && $twice == 0 && $missed == 0 && $unscanned == 0 && $spread <= 1}] \
-  "[dict size $flops] flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths],\
- chains broken: $broken, flops in no chain $missed, in two $twice, without scan $unscanned"
 
 # ROUTING LAYERS
 set signal_range "[dict get $settings MIN_ROUTING_LAYER]-[dict get $settings MAX_ROUTING_LAYER]"
