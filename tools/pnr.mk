@@ -190,10 +190,13 @@ pnr-views: $(addprefix $(PNR_VIEWS)/,$(PNR_VIEW_FILES))
 # PLAN CHECK
 .PHONY: pnr-check-plan
 PNR_PLAN_DEF ?= $(PNR_DIR)/global_place.def
-pnr-check-plan: $(PNR_PLAN_DEF)
-	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< FLOW_CONFIG=$(PNR_FLOW)/config.mk \
-	  GRADE_SCRIPT=$(PNR_PROJECT)/constraints/grade.tcl \
-	  $(OPENROAD) -no_init -exit $(PNR_PROJECT)/scripts/check_plan.tcl
+PNR_PLAN_CHECK = LEF_FILES="$(PNR_LEFS)" FLOW_CONFIG=$(PNR_FLOW)/config.mk \
+  GRADE_SCRIPT=$(PNR_PROJECT)/constraints/grade.tcl $(OPENROAD) -no_init -exit $(PNR_PROJECT)/scripts/check_plan.tcl
+
+# The starting utilization is judged on the floorplan, the rest again on the layout.
+pnr-check-plan: $(PNR_DIR)/floorplan.def $(PNR_PLAN_DEF)
+	DEF_FILE=$(PNR_DIR)/floorplan.def PLAN_STAGE=start $(PNR_PLAN_CHECK)
+	DEF_FILE=$(PNR_PLAN_DEF) PLAN_STAGE=layout $(PNR_PLAN_CHECK)
 
 .PHONY: pnr-clean
 pnr-clean:
