@@ -8,7 +8,7 @@ include tools/checks.mk
 
 .PHONY: all test ci ci-function ci-layout ci-summary signoff
 
-all: synth pnr-views
+all: synth pnr-views pnr-pictures
 
 # QUICK TESTS
 test: model-test bench xcheck
