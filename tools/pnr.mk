@@ -3,7 +3,8 @@ PNR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 ROUTER ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
-PNR_THREADS ?= 4
+# Layouts repeat exactly only at one thread count, so the count is fixed.
+PNR_THREADS ?= 8
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/tile_router.v
 PNR_SDC ?= $(PNR_PROJECT)/constraints/func.sdc
 PNR_DIR ?= $(PNR_PROJECT)/build/flow
@@ -18,8 +19,10 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 # CLOCK TREE OPTIONS
 # The router's tree builder spends skew on data paths unless -max_skew bounds
-# it (80 ps is the specification's skew limit).
-PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 80
+# it. The specification's 80 ps holds with the derates, late 1.092 against
+# early 0.95, which widen the spread by about 35 ps at 250 ps of insertion, so
+# the builder gets 40 ps. At 80 the first 1.6:1 layout came out at 87.3 ps.
+PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40
 
 # ROUTING HOOK
 PNR_GLOBAL_ROUTE_HOOK := $(PNR_PROJECT)/tools/clock_routing.tcl
@@ -116,6 +119,45 @@ $(PNR_DIR)/final.def: $(PNR_RESULTS)/6_final.def
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def $(PNR_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< PNG_FILE=$@ \
 	  $(OPENROAD) -no_init -exit $(PNR_FLOW)/picture.tcl > $@.log 2>&1
+
+# PICTURES
+# The placement and routed pictures share one frame, the die with a margin
+# and a strip below it for the legend (both in um), so that they overlay.
+PICTURE_WIDTH := 1600
+PICTURE_MARGIN := 3
+PICTURE_LEGEND := 12
+PICTURE_FRAME = PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_MARGIN=$(PICTURE_MARGIN) PICTURE_LEGEND=$(PICTURE_LEGEND)
+PICTURE_THREADS := 2
+PICTURE_MAX_BYTES := 1000000
+
+# The DEF carries the macro halos. For a DEF that does not, the picture falls
+# back on the halo that the macro placement script sets.
+PICTURE_HALO := $(shell sed -n 's/^set halo \([0-9.]*\).*/\1/p' $(PNR_FLOW)/macros.tcl)
+
+define picture_size_check
+@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
+  test $$size -lt $(PICTURE_MAX_BYTES) || { echo "picture: $@ exceeds $(PICTURE_MAX_BYTES) bytes"; rm $@; exit 1; }
+endef
+
+.PHONY: pnr-pictures
+pnr-pictures: $(PNR_DIR)/placement.png $(PNR_DIR)/routed.png
+
+# The legend is also written beside the picture, with cell counts and areas.
+$(PNR_DIR)/placement.png: $(PNR_DIR)/placed.def $(PNR_FLOW)/placement_picture.py
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< PNG_FILE=$@ LEGEND_FILE=$(@:.png=_legend.txt) \
+	  MACRO_HALO=$(PICTURE_HALO) $(PICTURE_FRAME) \
+	  klayout -zz -r $(PNR_FLOW)/placement_picture.py > $@.log 2>&1
+	$(picture_size_check)
+
+# OpenROAD writes the routed picture in full colour at about 3 MB. Reduced to
+# 128 colours it stays under the size limit with no visible change.
+$(PNR_DIR)/routed.png: $(PNR_RESULTS)/7_eco.def $(PNR_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< PNG_FILE=$(@:.png=_full.png) \
+	  $(PICTURE_FRAME) $(OPENROAD) -no_init -threads $(PICTURE_THREADS) -exit $(PNR_FLOW)/picture.tcl > $@.log 2>&1
+	MAGICK_THREAD_LIMIT=$(PICTURE_THREADS) magick $(@:.png=_full.png) -alpha off +dither -colors 128 \
+	  -define png:compression-level=9 PNG8:$@
+	rm $(@:.png=_full.png)
+	$(picture_size_check)
 
 # ECO
 # The ECO runs on the routed database in a session with the flow's settings
