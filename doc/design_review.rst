@@ -134,3 +134,39 @@ Second review
      - serious
      - The valid flip-flops are on the ungated clock and clear from the first reset stage.
      - ``test=reset`` (stalled full buffer)
+
+Implementation findings
+-----------------------
+
+These were found after the first sign-off, by comparing the layout and its scripts with the
+requirements. Each check named in the last column was seen to fail on the earlier state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The outline script set 1.6:1 on the core and rounded the core height to eight rows, so the die
+       came out 141.048 x 90.720 um (1.555:1), and the plan check allowed 2% on the core only.
+     - serious
+     - The die takes the aspect, in single-row steps, with the north macro row on the M4 pitch.
+     - plan check (die aspect within 0.5%, starting utilization within 0.5 point), sign-off goals
+       ``die_aspect`` and ``die_area_um2``
+   * - I2
+     - The grade added aging to OCV (late 1.09) where the requirement puts it on top (1.05 x 1.04 =
+       1.092), and likewise 1.14 for 1.144 on the macro.
+     - serious
+     - The derates are the products.
+     - the grade script's derate lines, read by every mode and stage
+   * - I3
+     - The grade read the kit's transition limits from 13 of the 25 SS Liberty files and skipped the
+       12 compressed ones where the Tcl had no zlib, so "only tightening" held over half the library.
+     - minor
+     - Every file is read through zlib or gzip, a file that cannot be read stops the session, and
+       synthesis gets the figure from make and refuses an SDC line that fails.
+     - the grade script on a truncated copy of one file (runs/checks.rst)

@@ -164,7 +164,7 @@ Each die queue holds 128 records of 128 bits in two ``fakeregfile_128x64`` macro
 width (bits 63:0 and 127:64, shared addresses). The macros have one write and one read port, both
 clocked by ``clk``. An entry written at one edge is read at the next at the earliest, so a read and
 a write never meet on one address. The kit's Liberty for this macro is typical only (read data
-218 ps after the clock, 248.5 ps with the 1.14 derate that we apply), so every timing figure through
+218 ps after the clock, 249.4 ps with the 1.144 derate that we apply), so every timing figure through
 a macro is an estimate. The kit ships no usable simulation model, so we wrote our own from the LEF
 and Liberty. The macro has no layout, so it stays a black box in the GDS.
 
@@ -188,10 +188,14 @@ Clocks, reset and test
 Grade change
 ------------
 
-A script reads the installed Liberty and applies the long-life settings, never loosening a kit value:
+A script reads every SS Liberty file of the kit (25 files, compressed ones too) and applies the
+long-life settings, never loosening a kit value. A file that cannot be read stops the session, and
+synthesis, whose Tcl cannot decompress, is given the kit's figure by make:
 
-- late derate 1.09 and early 0.95 on cell and net delay at every corner (5% OCV and 4% aging), and
-  1.14 and 0.90 on the typical-only macros
+- late derate 1.092 and early 0.95 on cell and net delay at every corner, because the 4% aging
+  derate applies on top of 5% OCV and the two multiply (1.05 x 1.04)
+- late 1.144 (1.10 x 1.04) and early 0.90 on the typical-only macros, whose OCV window is 10% wide
+  because there is no slow view
 - maximum transition 80 ps on data nets and 50 ps on clock nets
 - clock nets above the leaf level on M6 and M7 only
 
@@ -208,7 +212,9 @@ Data flows west to east, and so do the units:
 - Centre: W0, W1 and the W2 comparator array. W0 sits at the array's east side, nearest the writers,
   because its advance decision starts at their space flags.
 - East: SP at the centre line, then the writers, the eight macros and the output buffers. The macros
-  stand in two rows, die 0 and die 1 flush with the north core edge, die 2 and die 3 with the south.
+  stand in two rows, die 0 and die 1 at the north core edge, die 2 and die 3 flush with the south.
+  A macro's pins lie on M4 tracks only when its origin is a multiple of the M4 pitch (0.048 um), so
+  the north row stands up to one pitch below the core edge.
   Each die's two macros face one shared channel (one mirrored), which holds that die's writer and read
   logic. Their pins are all on one edge on M4. A strip along the east edge holds the output buffers in
   die order, north to south, beside their pins.
@@ -227,7 +233,22 @@ RTL freeze
 
 The RTL is frozen at commit e7d7bc7, the last change to ``rtl/``. The first whole layouts and sign-off
 runs called for no RTL change: setup and hold were met at every corner, and every failure was in the
-flow. The outline is frozen with it:
+flow. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
+
+The outline is fixed with the RTL. The die, ring included, is 1.6:1, and the cells (flip-flops at
+their scan size) and macros fill 52% of the core at the floorplan. The outline script derives it
+from the netlist by query:
+
+- The core area is the cell and macro area over 0.52.
+- The core ring is 2.16 um on every side, which puts the core's corner on the M4 and M5 tracks.
+- The core height is a whole number of rows (0.27 um). A step of eight rows, which would keep the
+  north macro row flush with the core edge on the M4 pitch, admits no outline near both targets
+  (84.24 um gives 53.1% and 86.40 um gives 50.5% at 1.6:1). We take single rows and offset the north
+  macro row instead, and pick the row count whose die is closest to 1.6:1 once the width is rounded
+  to whole sites for 52%.
+
+The outline of the current netlist (synthesis of e7d7bc7 with the grade above) is:
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +257,18 @@ flow. The outline is frozen with it:
      - Width (um)
      - Height (um)
      - Area (um2)
+     - Aspect
    * - die
-     - 141.048
-     - 90.720
-     - 12,796
+     - 142.506
+     - 89.100
+     - 12,697
+     - 1.5994:1
    * - core
-     - 136.728
-     - 86.400
-     - 11,813
+     - 138.186
+     - 84.780 (314 rows)
+     - 11,715
+     - 1.630:1
 
-The core holds 3,895 um2 of cells (flip-flops at scan size) and 2,247 um2 of macros at the start, a
-utilization of 52.0%. From the freeze on, an RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit.
+The core holds 3,844 um2 of cells and 2,247 um2 of macros at the floorplan, a utilization of 52.0%.
+The north macro row stands 0.012 um below the core edge. The macro rows leave 17.6 um between them
+for the die split logic.

@@ -39,8 +39,17 @@ The bad inputs were made in scratch folders and are not kept.
      - the flow stopped at the first stage, after global placement (464 ports), at macro placement,
        and at the power grid
    * - plan check
-     - a placed DEF with one macro orientation flipped
-     - fail on the die 1 orientation, exit 1
+     - a placed DEF with one macro orientation flipped; the floorplan of release-1 (ba9ff48)
+     - fail on the die 1 orientation, exit 1; ``FAIL outline: die 141.048 x 90.720 um, 1.5548:1 west
+       to east (1.6:1 within 0.5%)``, exit 1
+   * - grade script, kit Liberty
+     - a kit folder with one compressed SS file cut to its first 5,000 bytes; the same file replaced
+       by one line of text; the macro's Liberty cut to 3,000 bytes
+     - ``ends before its library group closes`` for the cut files and ``cannot decompress`` for the
+       text, each stopping the session
+   * - synthesis constraints
+     - a grade script that could not reach the kit's Liberty from the synthesis Tcl
+     - ``synth: constraints not applied`` with the SDC-002 lines, no netlist
    * - scan shift simulation
      - a netlist with one SI pin moved to the previous flop's net; one SE pin tied low; one SI left
        floating
@@ -54,3 +63,189 @@ The bad inputs were made in scratch folders and are not kept.
    * - view pin order
      - die 1 and die 2 pin blocks swapped
      - the view script stopped with an error
+
+Surviving mutants
+-----------------
+
+The mutants check of the sign-off command leaves three survivors on the tree at commit 245bb8a. We
+ran it as ``signoff run signoff/tile_router.toml --only mutants --out build/signoff_mut_before -v``,
+and the report gives them as::
+
+    survivor 13 (all): rtl/tr_sram_2p_128x64.sv:12: queue[0].die_queue.high_half.clk inverted at pin wclk of queue[2].die_queue.low_half.macro
+    survivor 25 (all): bit 0 of 'dies[remap_die(2'(home), enable)] = 1'b1' stuck at 0 in 'or', in the logic of walker.first_reach (Yosys's $or, pin B, bit 0 of 4)
+    survivor 95 (control): rtl/tr_walker.sv:225: walker.remaining_windows[10] stuck at 0 in 'remaining_windows - 1'b1', in the logic of walker.remaining_windows (Yosys's $sub, pin A, bit 10 of 11)
+
+For each one we traced the changed net in the check's mutated netlist to its readers, and then tried
+to tell the mutant from the design at the ports. None of the three can be told apart in the check's
+zero-delay simulation with our macro model, so we added no test and the bench is unchanged. The
+reasons and the tries are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+     - Verdict
+   * - 13
+     - general
+     - write clock of the die 2 low-half queue macro inverted
+     - no port can differ
+   * - 25
+     - general
+     - die 0 lost from the walker's first-window reach, for home die 3
+     - no port differs unless the admission limit is broken
+   * - 95
+     - control
+     - bit 10 of the remaining window count read as 0 by its decrement
+     - no port can differ
+
+Port traces
+~~~~~~~~~~~
+
+All tries used the same comparison. In a scratch folder, which is not kept, we wrapped the testbench
+in a top that writes ``setup_ready``, the four ``dieN_valid`` and ``dieN_data`` and ``scan_out`` at
+each falling edge. We built it from the check's mutated netlist, macro model and clock-gate model
+with the check's options, and ran each case with the check's plusargs (``+verilator+seed+1
++verilator+rand+reset+1``). Each survivor's trace was then compared with the trace for
+``+signoff_mutant=150``, which turns no mutant on.
+
+The comparison was first seen to fail on caught mutants. Mutants 4 and 27 on the workload run differ
+from line 52 and line 3510 of the trace, and mutant 30 on the full-queue run from line 13967. These
+match the bench's failures (``command 390 accepted 8 cycles after the one before, limit 5``,
+``command 506 accepted 7 cycles after the one before, limit 6`` and ``die 1 waits for record 4365``).
+
+The cases were the nine bench runs and the 14 extra case files described under mutant 25. For
+mutants 13, 25 and 95 the traces equal the unmutated trace in all 23, and each run prints
+``BENCH PASS``.
+
+Mutant 13, macro write clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drives ``wclk`` of one macro (die 2, bits 63:0) with the inverted clock, so that macro
+writes at the falling edge. Nothing else reads the inverted net.
+
+- The write pins (``wen_in``, ``waddr_in``, ``wdata_in``) come from the writer's registers and the
+  write pointer, with no path from a port input. They keep their values for the whole cycle, so the
+  falling-edge write stores the same word at the same address as the design's rising-edge write, half
+  a cycle earlier.
+- The read port samples only at rising edges. The only rising edge between the two write times is the
+  edge of the design's write. A read of that address at that edge is a collision, for which the model
+  returns unknown data in both cases, because its test reads ``wen_in`` and ``waddr_in`` and not the
+  write clock. The design never issues that read, since equal addresses with unequal pointers would
+  need 128 records held, above the 126 that the flag limits allow.
+- A write at the falling edge before the first reset or before ``$finish`` stores a word that is never
+  read. After a reset both pointers start at 0, and an address is always written before it is read.
+
+So each read returns the same data in the mutant and the design, and no port can differ. The check's
+proof cuts the macros out, so the clock pin is a cut point and the proof reports it different
+(``SATISFIABLE``). It does not see that the read data are the same. The trace comparison above gives
+identical traces on all 23 cases, and die 2 carries traffic in all of them.
+
+Mutant 25, first-window reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stuck input is the one that adds the remapped target of home die 3 to ``first_reach``. Home 3
+remaps to die 0 only when dies 1, 2 and 3 are disabled. The other homes then remap to die 0 as well,
+so die 0 drops out of the reach only when the first window holds home 3 alone. That is a tile
+rectangle of one tile, at an odd column and an odd row, under die enable 0001. Its first window then
+has a reach of 0000 instead of 0001.
+
+The reach is read only by the walker's advance term, which holds the window while a reached die's
+walk flag is clear. The mutant can therefore differ only if die 0's walk flag is clear in the first
+cycle of such a primitive's walk. The design would then hold the window and the mutant would issue it.
+
+That never happens while the admission limit holds. The primitive is admitted only while die 0's
+admission flag is set (count at most 112). Up to its first window, at most ten more records can reach
+die 0 (Tile router plan, Flow control), so the count that the walk flag sees is at most 122 and the
+flag is set. A single enabled die does not change this, because a window still gives each die at most
+one mask record. A configuration that enables die 0 loads only with the pipeline empty, and the next
+admission needs die 0's admission flag, so re-enabling a full die does not bypass the limit. A reset
+clears the counts.
+
+We tried to break this at the walk limit. Die enable was 0001, die 0 was held with ``die0_ready`` low
+and released after 200 to 500 cycles, and a monitor in the scratch top read die 0's count at the
+first window of each one-tile primitive at an odd column and row.
+
+- A sweep (8 case files): fills of 102 to 115 records, then a box of 0 to 16 windows, then six of the
+  one-tile primitives with gaps of 0 to 3 cycles.
+- A random mix (6 case files of about 7,000 commands each): one-tile primitives, single-row boxes of
+  up to 64 columns and boxes of up to 24 by 24 tiles, with gaps of 0 to 2 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - One-tile first windows
+     - Largest count seen by the walk flag
+     - Windows at 122
+     - Walk flag clear
+   * - sweep
+     - 29,796
+     - 121
+     - 0
+     - 0
+   * - random mix
+     - 19,829
+     - 122
+     - 18
+     - 0
+
+The random mix holds die 0 at the walk limit itself, for example with a one-tile primitive right
+behind a six-window box. The flag is set there, and the design and the mutant both advance. In these
+cases and in the nine bench runs no first window of any primitive was ever held.
+
+As a cross-check we raised the four admission limits from 112 to 118 in a scratch copy of the mutated
+netlist. The first two random files then told the mutant apart. The first failed at cycle 997 with
+``die 0 record 166 (command 46) is 0000000000000578d578d86f8f00004c, expected
+00000000000007192717b0b39c000029``, because the unheld window overfilled die 0's queue, and the
+second failed at cycle 2475. The unmutated copy passed both. The stimulus does reach the mutant's
+condition once the margin is gone, so only the admission limit hides this mutant. The argument rests
+on the plan's ten-record bound, which these runs confirm but do not prove for every input. The check's
+proof stopped at its limit of 8 timeframes.
+
+Mutant 95, window count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The window count is at most 32 by 32, so bit 10 of ``remaining_windows`` is set only at 1024, a whole
+screen of 16-pixel tiles. After the first window the mutant holds 2047 (0 minus 1) instead of 1023.
+At the second window it reads 2047 with bit 10 as 0 and gets 1022, which is the design's value, and
+from then on the two agree. The walk ends on its column and row counters, which the mutant does
+not touch.
+
+The count is read only by the admission count of the input stage, through a saturation at 7 windows.
+Both 1023 and 2047 give 7, so the walker's free time, ``setup_ready`` and all later state are the
+same, and no port can differ.
+
+We tried it on the latency run's two whole-screen walks, each with the next packet behind it. In a
+scratch copy of that case we added a pace check of 1024 cycles, the n-window rule applied at
+n = 1024. A monitor showed the mutant's count as 1024, 2047, 1022 and then the design's values. In both,
+the first whole-screen primitive was accepted at cycle 1991 and the packet behind it at cycle 3015,
+1024 cycles later, and the traces were identical. The check's proof stopped at 8 timeframes, far short of the 1,024 windows that it takes to
+set bit 10.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+No test changed, so the rerun (``--out build/signoff_mut``) gives the figures of the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - build/signoff_mut_before
+     - build/signoff_mut
+   * - general draw
+     - 28 of 30 caught, 93.333% (2 proved equivalent)
+     - 28 of 30 caught, 93.333% (2 proved equivalent)
+   * - control draw
+     - 19 of 20 caught, 95%
+     - 19 of 20 caught, 95%
+   * - survivors
+     - 13, 25, 95
+     - 13, 25, 95
+
+On the same tree ``make bench`` passes all nine runs, ``make model-test`` passes its 29 tests, and
+``signoff run signoff/tile_router.toml --only bench,coverage --out build/signoff_bench`` passes
+(bench 12 of 12 items, coverage 3 of 3). Gate-level simulation was not rerun, because nothing that
+it reads changed.
