@@ -35,9 +35,11 @@ ci-summary: ci-function ci-layout
 # The project's own checks cover what the sign-off command does not measure: the scan chains,
 # clock skew and insertion over every register and macro clock pin, and the clock trunk layers.
 FINAL := $(PNR_RESULTS)/7_eco
+# For example --record, after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
 
 signoff: synth pnr-eco pnr-views xcheck
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory slvt NETLIST=$(FINAL).v
 	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FINAL).def
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
