@@ -186,12 +186,14 @@ $(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_F
 
 # The GDS is merged as the flow merges its own, from a DEF in the results
 # folder, since the layer file finds its LEFs relative to that folder. The
-# queue macro has no layout.
+# queue macro has no layout. The merge stamps every cell with the time of day,
+# so the dates are cleared to let a rebuild repeat the file byte for byte.
 $(PNR_RESULTS)/7_eco.gds: $(PNR_RESULTS)/7_eco.def
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=tile_router -rd in_def=$< \
 	  -rd in_files="$(PNR_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(PNR_DIR)/objects/asap7/tile_router/base/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_LOGS)/7_eco_merge.log 2>&1
+	python3 $(PNR_PROJECT)/scripts/gds_clear_dates.py $@
 
 .PHONY: pnr-eco
 pnr-eco: $(PNR_RESULTS)/7_eco.gds
@@ -222,9 +224,14 @@ $(PNR_VIEWS)/tile_router_%.sdc: $(PNR_RESULTS)/7_eco.def $(PNR_PROJECT)/constrai
 	$(PNR_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/views_constraints.tcl RUN_LOG_NAME_STEM=8_views_$* \
 	  VIEWS_DIR=$(PNR_VIEWS) VIEW_MODE=$* VIEW_SDC=$(PNR_PROJECT)/constraints/$*.sdc
 
-$(PNR_VIEWS)/tile_router_%.lib: $(PNR_VIEWS)/tile_router_func.sdc $(PNR_FLOW)/views_timing.tcl
+# The timing hook holds the one setting that the models need beyond the
+# flow's (tools/joint_inputs.tcl).
+PNR_VIEWS_TIMING_HOOK := $(PNR_PROJECT)/tools/joint_inputs.tcl
+
+$(PNR_VIEWS)/tile_router_%.lib: $(PNR_VIEWS)/tile_router_func.sdc $(PNR_FLOW)/views_timing.tcl \
+    $(PNR_VIEWS_TIMING_HOOK)
 	$(PNR_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/views_timing.tcl RUN_LOG_NAME_STEM=8_views_$* \
-	  VIEWS_DIR=$(PNR_VIEWS) CORNERS=$*
+	  VIEWS_DIR=$(PNR_VIEWS) CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK)
 
 .PHONY: pnr-views
 pnr-views: $(addprefix $(PNR_VIEWS)/,$(PNR_VIEW_FILES))
