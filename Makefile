@@ -5,6 +5,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: all test ci ci-function ci-layout ci-summary signoff
 
@@ -42,4 +43,69 @@ signoff: synth pnr-eco pnr-views xcheck
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory slvt NETLIST=$(FINAL).v
 	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FINAL).def
+	$(MAKE) --no-print-directory handoff-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# HAND-OFF
+# The views are written from the ECO layout in the build without redoing it.
+# The sign-off run compares the committed copies in handoff/ with them, so
+# they are built ahead of it. make handoff then records the commit and the
+# run's verdict, and stops unless that run passed on this layout.
+HANDOFF_FILES := tile_router.gds tile_router.v tile_router.lef tile_router_pins.rpt \
+  tile_router_func.sdc tile_router_shift.sdc tile_router_slow.lib tile_router_fast.lib \
+  tile_router_slow.spef tile_router_fast.spef tile_router_clock_layers.rpt
+HANDOFF_COMMITTED := tile_router.lef tile_router_pins.rpt tile_router_func.sdc tile_router_shift.sdc \
+  tile_router_slow.lib tile_router_fast.lib tile_router_clock_layers.rpt tile_router_manifest.txt
+SIGNOFF_RUN := build/signoff/tile_router
+
+.PHONY: handoff handoff-views handoff-update
+
+$(HANDOFF_DIR)/tile_router.gds: $(HANDOFF_STAMP)
+	cp $(HANDOFF_LAYOUT).gds $@
+
+$(HANDOFF_DIR)/tile_router.v: $(HANDOFF_STAMP)
+	cp $(HANDOFF_LAYOUT).v $@
+
+$(HANDOFF_DIR)/tile_router_manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py checksums $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+handoff-views: $(HANDOFF_DIR)/tile_router_manifest.txt
+
+handoff: handoff-views
+	python3 scripts/handoff_manifest.py provenance $(HANDOFF_DIR) --signoff $(SIGNOFF_RUN) \
+	  $(if $(filter 1,$(HANDOFF_ALLOW_UNSIGNED)),--allow-unsigned)
+
+# Copies the small views into handoff/ for a commit.
+handoff-update: handoff-views
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
+
+# TIMING MODEL CHECK
+# Each corner's model is timed as a black box under the hand-off constraints
+# and compared port by port with the flat block, its netlist and that corner's
+# parasitics. MODEL_CHECK_MODELS points the check at other models.
+MODEL_CHECK_DIR ?= build/model_check
+MODEL_CHECK_VIEWS ?= $(HANDOFF_DIR)
+MODEL_CHECK_MODELS ?= $(MODEL_CHECK_VIEWS)
+
+.PHONY: model-check
+
+model-check:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@failed=""; \
+	for corner in slow fast; do \
+	  libraries=$$($(PNR_MAKE) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'); \
+	  export CORNER=$$corner WORK_DIR=$(MODEL_CHECK_DIR) SDC_FILE=$(MODEL_CHECK_VIEWS)/tile_router_func.sdc; \
+	  VIEW=flat LIB_FILES="$$libraries" NETLIST=$(MODEL_CHECK_VIEWS)/tile_router.v \
+	    SPEF_FILE=$(MODEL_CHECK_VIEWS)/tile_router_$$corner.spef \
+	    sta -no_init -threads 4 -exit scripts/model_check.tcl > $(MODEL_CHECK_DIR)/flat_$$corner.log 2>&1 \
+	  && VIEW=model MODEL_LIB=$(MODEL_CHECK_MODELS)/tile_router_$$corner.lib \
+	    sta -no_init -threads 4 -exit scripts/model_check.tcl > $(MODEL_CHECK_DIR)/model_$$corner.log 2>&1; \
+	  status=$$?; \
+	  log=$(MODEL_CHECK_DIR)/model_$$corner.log; \
+	  grep -q '^MODEL CHECK' $(MODEL_CHECK_DIR)/flat_$$corner.log && log=$(MODEL_CHECK_DIR)/flat_$$corner.log; \
+	  sed -n '/^# Port slacks/,$$p' $$log | grep -v '^MODEL CHECK' | head -24; \
+	  grep '^MODEL CHECK' $$log || echo "MODEL CHECK $$corner FAIL: the timer stopped without a verdict (exit $$status, $$log)"; \
+	  if [ $$status -ne 0 ] || ! grep -q "^MODEL CHECK $$corner PASS" $$log; then failed="$$failed $$corner"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model check failed:$$failed"; exit 1; fi

@@ -1,78 +1,158 @@
 Tile router integration notes
 =============================
 
-The router is handed to chip integration as a hard block with its own views, built by ``make`` from
-this repository. The views come from the layout after the ECO stage, and every figure below names the
-run that gave it (``runs/runs.rst``).
+The router is handed to chip integration as a hard block. ``make handoff`` writes its views from the
+signed-off layout after the ECO stage into ``build/handoff``, and the small views are committed
+under ``handoff/``. Every figure below names the run that gave it: release-1.0 is the release run
+(run record *Release 1.0*) and model-2 its timing model check (run record *Timing model check*).
 
-Views
------
+Hand-off files
+--------------
 
 .. list-table::
    :header-rows: 1
 
-   * - File (``build/views/``)
+   * - File (``build/handoff/``)
+     - Committed
      - Content
    * - ``tile_router.gds``
-     - layout, standard cells merged; the eight queue macros are empty cells, because the kit has no
-       layout for them
+     - no
+     - layout, standard cells merged; the eight queue macros are empty cells
    * - ``tile_router.lef``
-     - abstract, pins in the order of the interface note (setup port, die 0 to die 3, then clock,
-       reset and test)
+     - yes
+     - abstract, pins in the order of the interface note
+   * - ``tile_router_pins.rpt``
+     - yes
+     - pin map: edge, count, first and last pin and span of each pin group
    * - ``tile_router_slow.lib``, ``tile_router_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, with the long-life derates, each written with only
-       its own corner loaded and without port driving cells
+     - yes
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with the long-life derates
    * - ``tile_router.v``
+     - no
      - final netlist with scan
    * - ``tile_router_slow.spef``, ``tile_router_fast.spef``
+     - no
      - extracted parasitics (the kit has one set of RC rules, so both are the same)
    * - ``tile_router_func.sdc``, ``tile_router_shift.sdc``
+     - yes
      - the block's constraints for functional mode and scan shift
+   * - ``tile_router_clock_layers.rpt``
+     - yes
+     - layers of every clock net above the leaf level
+   * - ``tile_router_manifest.txt``
+     - yes
+     - SHA-256 of every file above
+   * - ``tile_router_provenance.txt``
+     - no
+     - commit and tree state of the build, the sign-off run and its verdict, and the checksum of
+       the manifest
+
+The manifest is in the format of ``sha256sum``, so ``grep -v '^#' tile_router_manifest.txt |
+sha256sum -c`` in the hand-off folder checks every file, the large ones too. The commit and the
+sign-off run change with every build, so they are kept out of the manifest and the committed copy
+stays valid. ``make handoff`` stops unless the build holds a sign-off run of this layout that ended
+in SIGNOFF PASS.
 
 Outline and pins
 ----------------
 
-The die is 141.048 x 90.720 um and the core 136.728 x 86.400 um, long from west to east. The core was
-sized at 52% utilization from the synthesized area. Signal pins are on M4 on the west and east edges
-and on M5 on the south edge.
+The die is 142.506 x 89.100 um (1.5994:1), long from west to east, and the core runs from (2.160,
+2.160) to (140.346, 86.940) um, which is 138.186 x 84.780 um. Signal pins are on M4 on the west and
+east edges and on M5 on the south edge. The abstract obstructs M1 to M9 over the whole block, so the
+chip routes no signal across it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Group
+     - Edge
      - Pins
-     - Place
-   * - west
-     - ``setup_data[0]`` to ``[255]``, ``setup_valid``, ``setup_ready``, south to north
-     - y 20.700 to 70.044 um
-   * - east
-     - die 0 (y 68.460 to 87.036), die 1, die 2, die 3 (y 3.660 to 22.236), each ``data[0]`` to
-       ``[127]``, ``ready``, ``valid`` south to north
-     - one band per die
-   * - south
-     - ``clk`` at the centre, ``rst_n`` and ``scan_en`` beside it, ``scan_in[i]`` and ``scan_out[i]``
-       in pairs, chain 0 westmost
-     - x 5.916 to 135.132 um
+     - First to last
+     - Span (um)
+   * - setup port
+     - west
+     - 258
+     - ``setup_data[0]`` to ``[255]``, ``setup_valid``, ``setup_ready``
+     - y 19.884 to 69.228
+   * - die 0
+     - east
+     - 130
+     - ``die0_data[0]`` to ``[127]``, ``die0_ready``, ``die0_valid``
+     - y 67.068 to 85.644
+   * - die 1
+     - east
+     - 130
+     - as die 0
+     - y 45.852 to 64.428
+   * - die 2
+     - east
+     - 130
+     - as die 0
+     - y 24.684 to 43.260
+   * - die 3
+     - east
+     - 130
+     - as die 0
+     - y 3.468 to 22.044
+   * - clock, reset, test
+     - south
+     - 35
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[i]`` and ``scan_out[i]``
+     - x 5.964 to 136.524
 
-Supplies are ``VDD`` and ``VSS``, on M9 straps 0.408 um wide at a 5.4 um pitch, which are the block's
-supply pins. The chip's grid must reach every strap. Nothing of the block uses M8 or M9 for signals.
+On the west and east edges the pins of each group run south to north in the order given, and die 0
+is northmost. On the south edge ``clk`` is at x 71.244 um, between ``rst_n`` and ``scan_en``, and
+the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost (release-1.0, from
+the abstract and the pin map).
 
-Clocks and reset
-----------------
+Supplies
+--------
 
-- ``clk`` is the only clock pin. It carries 1.0 GHz in functional mode and the 100 MHz shift clock
-  (``scan_clk``) in scan shift, so the chip's clock controller switches between them outside the
-  block.
-- Insertion delay at SS with the derates is 256 ps to the latest sink (a macro clock pin) and the skew
-  over every register and macro clock pin is 66 ps (flow-2). The timing models carry the insertion
-  delay in their arcs.
-- ``rst_n`` is synchronous and active low. It is registered next to its pin, so it may arrive up to
-  600 ps after the clock edge. What each port does around a reset is in the interface note.
+``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of vertical M9 straps 0.408 um
+wide that span the core, 25 for ``VDD`` and 26 for ``VSS``. Straps of one net are 5.4 um apart and
+the two nets alternate, 2.7 um apart. The chip's grid must reach every strap of both nets, because
+the block's grid was judged for static drop with all of them fed (release-1.0, 1.02% drop on VDD).
+The drops of the block's grid and of the chip's add, so the chip's grid must keep its share within
+the remaining part of the 2.5% limit.
+
+Clock
+-----
+
+``clk`` is the only clock pin. It carries 1.0 GHz in functional mode and the 100 MHz shift clock
+(``scan_clk``) in scan shift, so the chip's clock controller switches between them outside the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS with the derates
+     - Value
+     - Run
+   * - insertion delay, ``clk`` to the latest sink
+     - 273.9 ps
+     - release-1.0, ``make clock-tree``
+   * - skew over every register and macro clock pin (5,007 sinks, no CRPR)
+     - 67.8 ps
+     - release-1.0, ``make clock-tree``
+   * - clock nets above the leaf level, all on M6 and M7 but for pin access
+     - 153
+     - release-1.0, clock-layer report
+
+The timing models carry the insertion delay in their arcs, counted from the ``clk`` pin. The
+clock-layer report also lists, net by net, the wire that leaves M6 and M7 to reach the pins.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered next to its pin, so it may arrive up to
+600 ps after the clock edge. What each port does around a reset is in the interface note.
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers, in functional mode.
+Budgets count from the mean clock arrival at the block's registers. The hand-off constraints express
+this as a reference pin, the clock pin of ``walker.w1_sums[294]$_DFF_P_``, whose clock arrives at
+238.0 ps late and 192.3 ps early at SS, and 135.0 and 110.0 ps at FF (model-2).
 
 .. list-table::
    :header-rows: 1
@@ -96,32 +176,61 @@ Budgets count from the mean clock arrival at the block's registers, in functiona
      - 600 ps
      -
    * - ``scan_in``, ``scan_out``
-     - 500 ps
-     - 500 ps
+     - 500 ps (4 ns in scan shift)
+     - 500 ps (4 ns in scan shift)
 
 Minimum delays are 0, and every port is registered inside the block. The constraints assume a
-``BUFx4`` driving each input and 5 fF on each output.
+``BUFx4`` driving each input and 5 fF on each output. At these budgets the block alone has its worst
+port setup slack at ``die2_ready`` (+48.2 ps at SS) and its worst port hold slack at
+``setup_data[178]`` (+10.0 ps at FF), from the flat analysis of model-2.
+
+Timing models
+-------------
+
+Each model was written in a session that loaded only its own corner, from the functional constraints
+without the port driving cells, which belong to the top. A top that reads them must allow for three
+points:
+
+- The models carry the block's derates (1.092 late and 0.95 early on cells and nets, 1.144 and 0.90
+  on the queue macros). The top must set the block instance's own cell derates to 1.0, or its global
+  derates apply a second time.
+- Clock uncertainty is not in the models. The top applies its own.
+- ``scan_out`` has no arc, since it is held at 0 in functional mode. Shift timing at the top needs
+  the shift constraints and flat timing of the block.
+
+Against flat timing of the routed block under the same constraints, the models agree within 0.77 ps
+on setup and 0.18 ps on hold at every port, at SS and FF (model-2).
 
 Scan
 ----
 
-There are 16 chains of 311 or 312 flip-flops, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched
-by location west to east. Every SDFH flip-flop inverts, so a chain of odd length inverts its stream.
-``scan_en`` is also the test enable of the clock gates. Each ``scan_out`` bit is ANDed with
-``scan_en``, so it is 0 in functional mode. Shift timing is closed at 100 MHz. Capture at speed is not
-part of this block's sign-off.
+There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by location west to
+east. Chain 0 has 311 flip-flops and chains 1 to 15 have 312, 4,991 in all (release-1.0, ``make
+scan-shift``, which shifted every chain at 10 ns without a mismatch). Every SDFH flip-flop inverts,
+so chain 0, of odd length, inverts its stream. ``scan_en`` is also the test enable of the clock
+gates. Each ``scan_out`` bit is ANDed with ``scan_en``, so it is 0 in functional mode. Capture at
+speed is not part of this block's sign-off.
 
-Power and IR drop
------------------
+Queue macros
+------------
 
-Power on the bench's sustained workload is about 76 mW at the typical corner, most of it in the queue
-macros, which are counted at 3 mW each at full load. The static drop within the block is below 1% of
-the supply per rail, fed from all its M9 straps. The drops of the block and of the chip's grid add, so
-the chip's own grid must keep its share within the remaining part of the 2.5% limit.
+The eight ``fakeregfile_128x64`` macros (``queue[0..3].die_queue.low_half.macro`` and
+``high_half.macro``) are placed in two rows, y 2.160 to 35.760 um and 53.328 to 86.928 um. The north
+row stands 0.012 um below the core edge, so that its M4 pins lie on track. The kit has no layout for
+them, so the GDS holds them as eight instances of an empty cell of that name (release-1.0). The
+chip's DRC and LVS must treat that cell as a black box.
 
 Estimates
 ---------
 
-The queue macro has a typical Liberty view only and no layout. Every timing figure through a macro is
-an estimate made with a 1.14 late and 0.90 early derate, and its power is the 3 mW per macro of the
-specification.
+The queue macro has a typical Liberty view only and no layout, so the following rest on that view
+and are estimates:
+
+- every timing figure through a macro, which the grade covers with a 1.144 late and 0.90 early
+  derate,
+- the clock arrival at the 16 macro clock pins, and so the insertion delay, whose latest sink is a
+  macro's ``rclk`` pin (273.9 ps, release-1.0),
+- the power of the macros, counted at the 3 mW of the specification each.
+
+No port arc of the timing models passes through a macro: the worst path of every port starts or ends
+at a flip-flop (model-2).

@@ -143,6 +143,9 @@ puts [format "%-48s %-24s %5s %8s %8s %-6s %s" net driver loads "off (um)" "far 
   "wire by layer (um)"]
 
 set failures 0
+set access_shapes 0
+set access_nets 0
+set access_length 0
 foreach net $above {
   set name [$net getName]
   set driver ""
@@ -176,6 +179,7 @@ foreach net $above {
   set by_layer [dict create]
   set outside_length 0
   set farthest 0
+  set net_access 0
   foreach shape $shapes {
     lassign $shape kind layer length points
     dict incr by_layer [$layer getName] $length
@@ -195,6 +199,9 @@ foreach net $above {
       }
     }
     set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest <= $allowance} {
+      incr net_access
+    }
   }
 
   set layers {}
@@ -207,6 +214,10 @@ foreach net $above {
   if {$farthest > $allowance} {
     set result FAIL
     incr failures
+  } elseif {$net_access > 0} {
+    incr access_nets
+    incr access_shapes $net_access
+    incr access_length $outside_length
   }
   puts [format "%-48s %-24s %5d %8.2f %8.2f %-6s %s" $name $driver $loads \
     [expr {double($outside_length) / $dbu}] [expr {double($farthest) / $dbu}] $result [join $layers ", "]]
@@ -214,6 +225,8 @@ foreach net $above {
 
 puts [format "Clock nets: %d above the leaf level (%d of them also drive registers), %d leaf nets" \
   [llength $above] $mixed_count $leaf_count]
+puts [format "Pin access: %d wire segments, patches and vias off %s on %d nets, %.2f um of wire" \
+  $access_shapes $range $access_nets [expr {double($access_length) / $dbu}]]
 if {[llength $above] == 0} {
   puts "CLOCK LAYERS FAIL: no clock net above the leaf level found from clk"
   exit 1

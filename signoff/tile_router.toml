@@ -79,3 +79,41 @@ name = "die*"
 modes = ["shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# HAND-OFF VIEWS
+# The small views are committed under handoff/ (make handoff-update) and must equal those that make
+# handoff-views writes from the ECO layout. The manifest holds only the files' checksums, so the
+# GDS, netlist and SPEF, too large to commit, are held to those of the committed build through it.
+# The commit and the sign-off run of a build change from build to build, so they go to
+# tile_router_provenance.txt, which is not committed.
+[[rebuilt]]
+committed = "handoff/tile_router.lef"
+built = "build/handoff/tile_router.lef"
+
+[[rebuilt]]
+committed = "handoff/tile_router_pins.rpt"
+built = "build/handoff/tile_router_pins.rpt"
+
+[[rebuilt]]
+committed = "handoff/tile_router_func.sdc"
+built = "build/handoff/tile_router_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/tile_router_shift.sdc"
+built = "build/handoff/tile_router_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/tile_router_slow.lib"
+built = "build/handoff/tile_router_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/tile_router_fast.lib"
+built = "build/handoff/tile_router_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/tile_router_clock_layers.rpt"
+built = "build/handoff/tile_router_clock_layers.rpt"
+
+[[rebuilt]]
+committed = "handoff/tile_router_manifest.txt"
+built = "build/handoff/tile_router_manifest.txt"
