@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are in ps at the SS corner with the 1.09 late
-derate unless the row says otherwise. Figures through the queue macros rest on their typical-only
+One row per run that decided something. Slack figures are in ps at the SS corner with the grade's
+late derate (1.09 up to release-1, 1.092 from syn-4) unless the row says otherwise. Figures through the queue macros rest on their typical-only
 Liberty and are estimates.
 
 .. list-table::
@@ -99,3 +99,53 @@ Liberty and are estimates.
      - 0 deck markers
      - 35,702 placed cells, 60.8% utilization
      - release-1.rst
+   * - syn-4, product grade
+     - 245bb8a
+     - synthesis
+     - +12.7 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24,301 cells, 4,991 flip-flops
+     - signoff-3.rst
+   * - flow-3, 1.6:1 outline
+     - 10a8344
+     - GDS and ECO
+     - 0 (placed -41.7, global route +12.7, final +12.6)
+     - 0 (placed -52.1)
+     - +7.1 at FF (flow's own report)
+     - 7 edges over the adjusted capacity, none short
+     - 0 router markers
+     - die 142.5 x 89.1 um, 1.5994:1, 52.0% at the start
+     - signoff-3.rst
+   * - signoff-3a
+     - layout of flow-3
+     - whole sign-off
+     - +24.6
+     - 0
+     - +6.4 (FF)
+     - n/a
+     - 0 deck markers
+     - own skew check failed, 87.3 ps
+     - signoff-3.rst
+   * - flow-4, tree bounded at 40 ps
+     - 3c36b26
+     - GDS and ECO, from the clock tree
+     - 0 (final +29.7)
+     - 0
+     - +6.9 at FF (flow's own report)
+     - as flow-3
+     - 0 router markers
+     - 35,070 placed cells, 61.0% utilization
+     - signoff-3.rst
+   * - signoff-3
+     - 7917ef5, layout of flow-4
+     - ``make signoff`` with ``--record``
+     - +32.9
+     - 0
+     - +6.9 (FF)
+     - n/a
+     - 0 deck markers
+     - skew 67.8 ps, insertion 273.9 ps
+     - signoff-3.rst
