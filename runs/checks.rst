@@ -47,6 +47,22 @@ The bad inputs were made in scratch folders and are not kept.
        by one line of text; the macro's Liberty cut to 3,000 bytes
      - ``ends before its library group closes`` for the cut files and ``cannot decompress`` for the
        text, each stopping the session
+   * - timing model check
+     - a model written from the hand-off constraints with every derate removed; the router's model
+       before its clock-to-output arcs were scaled; a missing input file
+     - ``MODEL CHECK slow FAIL: 1482 of 1482 port checks differ by more than 2.0 ps``; 932 of 1,482;
+       ``MODEL CHECK slow FAIL: no file ...`` (runs/model-check.rst)
+   * - hand-off provenance
+     - a build with no sign-off run
+     - ``handoff: no passing sign-off run of this layout in the build``, exit 1
+   * - GDS date clearing
+     - a GDS cut to its first 1,000 bytes
+     - ``gds dates: ... has a record of length 44 at byte 962``, exit 1
+   * - pictures
+     - a size limit of 100,000 bytes; a DEF with ``walker.`` renamed; a DEF without halos and no
+       fallback value
+     - ``picture: ... exceeds 100000 bytes`` with the file deleted; ``no colour for units walkers``;
+       ``... has no halo in the DEF and MACRO_HALO is unset``
    * - synthesis constraints
      - a grade script that could not reach the kit's Liberty from the synthesis Tcl
      - ``synth: constraints not applied`` with the SDC-002 lines, no netlist
