@@ -24,8 +24,9 @@ They found and fixed the model faults below. model-2 is the check of the 1.6:1 l
   database. Its manifest equals that of handoff-1, so every file, the GDS, netlist and SPEF among
   them, was rebuilt byte for byte.
 - model-1: ``make model-check`` on handoff-1, 1.5 minutes on 4 threads for both corners.
-- model-2: ``make model-check`` on the hand-off views of the 1.6:1 layout, the layout that
-  release-1.0 rebuilt and signed off.
+- model-2: ``make model-check`` on the hand-off views of release-1.0, after ``make handoff`` on the
+  release build. The same check on the build of signoff-3, whose layout is equal, printed the same
+  lines.
 
 Cause and fix
 -------------

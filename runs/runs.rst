@@ -149,3 +149,14 @@ Liberty and are estimates.
      - 0 deck markers
      - skew 67.8 ps, insertion 273.9 ps
      - signoff-3.rst
+   * - release-1.0
+     - 44afeca (tag ``v1.0``)
+     - ``make signoff`` from a clean checkout, ``--release`` on the same build, ``make handoff``
+       and ``make model-check``
+     - +32.9
+     - 0
+     - +6.9 (FF)
+     - as flow-3
+     - 0 deck markers
+     - layout equal to signoff-3, file for file
+     - release-1.0.rst
