@@ -109,3 +109,13 @@ model-check:
 	  if [ $$status -ne 0 ] || ! grep -q "^MODEL CHECK $$corner PASS" $$log; then failed="$$failed $$corner"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "model check failed:$$failed"; exit 1; fi
+
+# EQUAL REGISTERS
+# Every register bit of the netlist is compared with every other, and a bit that equals or
+# complements another fails. EQUAL_REGISTERS_NETLIST points the check at another netlist.
+EQUAL_REGISTERS_NETLIST ?= $(SYNTH_DIR)/tile_router.v
+
+.PHONY: equal-registers
+
+equal-registers: $(EQUAL_REGISTERS_NETLIST)
+	python3 scripts/equal_registers.py $(EQUAL_REGISTERS_NETLIST) $(addprefix --liberty ,$(CHECK_LIBS))

@@ -79,6 +79,12 @@ The bad inputs were made in scratch folders and are not kept.
    * - view pin order
      - die 1 and die 2 pin blocks swapped
      - the view script stopped with an error
+   * - equal registers
+     - the synthesized netlist of release 1.0 (44afeca); a small netlist with the comma between two
+       pin connections removed; a netlist without registers
+     - ``EQUAL REGISTERS FAIL: 87 of 4991 register bits equal or complement another (pairs above, in
+       45 classes)``, exit 1 (see Equal registers below); ``EQUAL REGISTERS FAIL: the check could
+       not run (netlist: line 17: expected ,, found '.')``; ``... (netlist: no registers)``
 
 Surviving mutants
 -----------------
@@ -265,3 +271,77 @@ On the same tree ``make bench`` passes all nine runs, ``make model-test`` passes
 ``signoff run signoff/tile_router.toml --only bench,coverage --out build/signoff_bench`` passes
 (bench 12 of 12 items, coverage 3 of 3). Gate-level simulation was not rerun, because nothing that
 it reads changed.
+
+Equal registers
+---------------
+
+Synthesis keeps every register of the RTL by name, so a register bit that always holds the same
+value as another, or its complement, stays in the netlist. ``make equal-registers`` runs
+``scripts/equal_registers.py`` on the synthesized netlist (``EQUAL_REGISTERS_NETLIST`` names
+another) with the Liberty of its cells, and fails on every such bit. It puts each net in a class:
+
+- A gate's class is its Liberty function over the classes of its inputs, reduced to the inputs it
+  depends on, with the inputs in a fixed order and the output in a fixed phase. A buffer or two
+  inverters in a row give the class of their input, and an inverter gives its complement.
+- A register's class is keyed by the class of its clock net and of its next-state function. Two
+  registers whose next-state functions are complements are complementary.
+- The classes start with every register apart and are recomputed until they stop changing, so two
+  registers are joined only when their next-state logic is the same given the registers already
+  joined. This holds from the first clock edge at which both load.
+- Next-state functions of different structure are grouped by 256-bit random signatures, and the
+  solver (z3) proves or refutes each pair in a group. A refuted pair's counterexample is added to
+  the signatures and the grouping is repeated until every group is proved. A pair that the solver
+  leaves undecided fails the check.
+
+The check does not see:
+
+- bits that are equal only on the states that the design reaches, because next-state functions are
+  compared for every value of the bits they read,
+- registers whose equality rests on their own past values, such as two counters reset together,
+  because the classes start with every register apart,
+- registers on clock nets of different classes, such as a gated register and a free-running one
+  that holds its value through a multiplexer,
+- registers with an asynchronous clear or preset whose next-state logic differs in structure (the
+  design has none).
+
+A netlist, a Liberty file or the solver that cannot be read or run, a statement of the netlist that
+it cannot parse, a combinational loop and a netlist without registers each end in ``EQUAL
+REGISTERS FAIL``. On the release 1.0 netlist the check took 18 s and settled in three rounds::
+
+    equal registers: round 1: 4922 register classes; next-state pairs proved 3, refuted by a counterexample 59, undecided 0
+    equal registers: round 2: 4904 register classes; next-state pairs proved 16, refuted by a counterexample 100, undecided 0
+    equal registers: round 3: 4904 register classes; next-state pairs proved 16, refuted by a counterexample 97, undecided 0
+    EQUAL REGISTERS FAIL: 87 of 4991 register bits equal or complement another (pairs above, in 45 classes)
+
+We compared its list with a scratch synthesis of the same RTL (44afeca) in a work folder, with the
+synthesis script changed to let registers be joined instead of kept by name. That synthesis joined
+42 register bits with a twin and none with a complement. The check pairs all 42 with the same twin
+or one of its class, and 45 more bits besides. The release 1.0 README counts 36, which are the low
+bits of the odd multiples and of the column sums in the synthesis's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits the check pairs
+     - Bits the scratch synthesis joined
+   * - odd multiples of a (``walker.odd_a_multiples``)
+     - 27
+     - 15
+   * - odd multiples of b (``walker.odd_rows.odd_b_multiples``)
+     - 27
+     - 12
+   * - column sums (``walker.w1_sums``)
+     - 30
+     - 12
+   * - carry-save sum word (``edge_setup.es1_sum``)
+     - 3
+     - 3
+   * - total
+     - 87
+     - 42
+
+The synthesis missed bit 0 of 7a and 7b, the sign copies in bits 13 and 14 of the multiples except
+bit 14 of 3a, and the column-sum bits that repeat those of columns 1, 2 and 3. Each of the 87 bits is
+explained from the RTL in the record of the change (Equal register bits).
+
