@@ -119,3 +119,31 @@ EQUAL_REGISTERS_NETLIST ?= $(SYNTH_DIR)/tile_router.v
 
 equal-registers: $(EQUAL_REGISTERS_NETLIST)
 	python3 scripts/equal_registers.py $(EQUAL_REGISTERS_NETLIST) $(addprefix --liberty ,$(CHECK_LIBS))
+
+# CELL CLASSES
+# Every standard cell that the layout adds to the synthesized netlist, by
+# cause, with the hold paths timed at the fast corner. CELL_CLASSES_BUILD
+# points it at another build folder, CELL_CLASSES_LAYOUT at another stage.
+CELL_CLASSES_BUILD ?= build
+CELL_CLASSES_LAYOUT ?= $(CELL_CLASSES_BUILD)/flow/results/asap7/tile_router/base/7_eco
+CELL_CLASSES_SYNTH ?= $(CELL_CLASSES_BUILD)/synth/tile_router.v
+CELL_CLASSES_DIR ?= $(CELL_CLASSES_BUILD)/cell_classes
+# The kit has two RVT FF files of the SIMPLE group, one a link to the other,
+# and the flow names the older date.
+CELL_CLASSES_LIBS := $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))) \
+  $(PNR_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: cell-classes
+
+cell-classes:
+	@mkdir -p $(CELL_CLASSES_DIR)
+	@DEF_FILE=$(CELL_CLASSES_LAYOUT).def ECO_NETLIST=$(CELL_CLASSES_LAYOUT).v SPEF_FILE=$(CELL_CLASSES_LAYOUT).spef \
+	  SYNTH_NETLIST=$(CELL_CLASSES_SYNTH) SDC_FILE=constraints/func.sdc LEF_FILES="$(PNR_LEFS)" \
+	  FAST_LIB_FILES="$(CELL_CLASSES_LIBS)" REPORT_FILE=$(CELL_CLASSES_DIR)/cell_classes.rpt \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/cell_classes.tcl > $(CELL_CLASSES_DIR)/cell_classes.log 2>&1; \
+	  status=$$?; \
+	  test -f $(CELL_CLASSES_DIR)/cell_classes.rpt && cat $(CELL_CLASSES_DIR)/cell_classes.rpt; \
+	  grep -q '^PASS cell classes' $(CELL_CLASSES_DIR)/cell_classes.log && [ $$status -eq 0 ] || { \
+	    grep -e '^FAIL' -e 'ERROR' -e '^Error' $(CELL_CLASSES_DIR)/cell_classes.log \
+	      || echo "FAIL cell classes: openroad stopped without a verdict (exit $$status)"; exit 1; }

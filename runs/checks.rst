@@ -79,6 +79,12 @@ The bad inputs were made in scratch folders and are not kept.
    * - view pin order
      - die 1 and die 2 pin blocks swapped
      - the view script stopped with an error
+   * - cell classes
+     - the synthesized netlist of an older build against the 1.0 layout; the 1.0 DEF with 50
+       rebuffers and their pins removed; a build folder with no layout
+     - ``FAIL cell classes: 919 added cells fit no class, first die_split.descriptor_gate._02_``;
+       ``... differ: 35028 against 35078 cells, 50 netlist cells not in the DEF as named``;
+       ``FAIL cell classes: no file .../7_eco.def``, each exit 2 from make
    * - equal registers
      - the synthesized netlist of release 1.0 (44afeca); a small netlist with the comma between two
        pin connections removed; a netlist without registers

@@ -160,3 +160,14 @@ Liberty and are estimates.
      - 0 deck markers
      - layout equal to signoff-3, file for file
      - release-1.0.rst
+   * - classes-1.0, cells added by the layout
+     - layout of release-1.0 (44afeca), script at this record's commit
+     - ``make cell-classes`` on the ECO layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,769 cells and 983.4 um2 over synthesis: rebuffers 62.1%, hold buffers 19.7%, clock tree
+       8.3%
+     - cells-1.0.rst
