@@ -53,9 +53,11 @@ signoff: synth pnr-eco pnr-views xcheck
 # run's verdict, and stops unless that run passed on this layout.
 HANDOFF_FILES := tile_router.gds tile_router.v tile_router.lef tile_router_pins.rpt \
   tile_router_func.sdc tile_router_shift.sdc tile_router_slow.lib tile_router_fast.lib \
+  tile_router_shift_slow.lib tile_router_shift_fast.lib \
   tile_router_slow.spef tile_router_fast.spef tile_router_clock_layers.rpt
 HANDOFF_COMMITTED := tile_router.lef tile_router_pins.rpt tile_router_func.sdc tile_router_shift.sdc \
-  tile_router_slow.lib tile_router_fast.lib tile_router_clock_layers.rpt tile_router_manifest.txt
+  tile_router_slow.lib tile_router_fast.lib tile_router_shift_slow.lib tile_router_shift_fast.lib \
+  tile_router_clock_layers.rpt tile_router_manifest.txt
 SIGNOFF_RUN := build/signoff/tile_router
 
 .PHONY: handoff handoff-views handoff-update
@@ -81,9 +83,10 @@ handoff-update: handoff-views
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
 
 # TIMING MODEL CHECK
-# Each corner's model is timed as a black box under the hand-off constraints
-# and compared port by port with the flat block, its netlist and that corner's
-# parasitics. MODEL_CHECK_MODELS points the check at other models.
+# Each model is timed as a black box under the hand-off constraints of its
+# mode and compared port by port with the flat block, its netlist and that
+# corner's parasitics, in both modes at both corners. MODEL_CHECK_MODELS
+# points the check at other models.
 MODEL_CHECK_DIR ?= build/model_check
 MODEL_CHECK_VIEWS ?= $(HANDOFF_DIR)
 MODEL_CHECK_MODELS ?= $(MODEL_CHECK_VIEWS)
@@ -93,20 +96,24 @@ MODEL_CHECK_MODELS ?= $(MODEL_CHECK_VIEWS)
 model-check:
 	@mkdir -p $(MODEL_CHECK_DIR)
 	@failed=""; \
-	for corner in slow fast; do \
-	  libraries=$$($(PNR_MAKE) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'); \
-	  export CORNER=$$corner WORK_DIR=$(MODEL_CHECK_DIR) SDC_FILE=$(MODEL_CHECK_VIEWS)/tile_router_func.sdc; \
-	  VIEW=flat LIB_FILES="$$libraries" NETLIST=$(MODEL_CHECK_VIEWS)/tile_router.v \
-	    SPEF_FILE=$(MODEL_CHECK_VIEWS)/tile_router_$$corner.spef \
-	    sta -no_init -threads 4 -exit scripts/model_check.tcl > $(MODEL_CHECK_DIR)/flat_$$corner.log 2>&1 \
-	  && VIEW=model MODEL_LIB=$(MODEL_CHECK_MODELS)/tile_router_$$corner.lib \
-	    sta -no_init -threads 4 -exit scripts/model_check.tcl > $(MODEL_CHECK_DIR)/model_$$corner.log 2>&1; \
-	  status=$$?; \
-	  log=$(MODEL_CHECK_DIR)/model_$$corner.log; \
-	  grep -q '^MODEL CHECK' $(MODEL_CHECK_DIR)/flat_$$corner.log && log=$(MODEL_CHECK_DIR)/flat_$$corner.log; \
-	  sed -n '/^# Port slacks/,$$p' $$log | grep -v '^MODEL CHECK' | head -24; \
-	  grep '^MODEL CHECK' $$log || echo "MODEL CHECK $$corner FAIL: the timer stopped without a verdict (exit $$status, $$log)"; \
-	  if [ $$status -ne 0 ] || ! grep -q "^MODEL CHECK $$corner PASS" $$log; then failed="$$failed $$corner"; fi; \
+	for mode in func shift; do \
+	  prefix=tile_router; test $$mode = func || prefix=tile_router_$$mode; \
+	  for corner in slow fast; do \
+	    libraries=$$($(PNR_MAKE) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'); \
+	    export MODE=$$mode CORNER=$$corner WORK_DIR=$(MODEL_CHECK_DIR) SDC_FILE=$(MODEL_CHECK_VIEWS)/tile_router_$$mode.sdc; \
+	    run=$(MODEL_CHECK_DIR)/$${mode}_$$corner; \
+	    VIEW=flat LIB_FILES="$$libraries" NETLIST=$(MODEL_CHECK_VIEWS)/tile_router.v \
+	      SPEF_FILE=$(MODEL_CHECK_VIEWS)/tile_router_$$corner.spef \
+	      sta -no_init -threads 4 -exit scripts/model_check.tcl > $${run}_flat.log 2>&1 \
+	    && VIEW=model MODEL_LIB=$(MODEL_CHECK_MODELS)/$${prefix}_$$corner.lib \
+	      sta -no_init -threads 4 -exit scripts/model_check.tcl > $${run}_model.log 2>&1; \
+	    status=$$?; \
+	    log=$${run}_model.log; \
+	    grep -q '^MODEL CHECK' $${run}_flat.log && log=$${run}_flat.log; \
+	    sed -n '/^# Port slacks/,$$p' $$log | grep -v '^MODEL CHECK' | head -24; \
+	    grep '^MODEL CHECK' $$log || echo "MODEL CHECK $$mode $$corner FAIL: the timer stopped without a verdict (exit $$status, $$log)"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^MODEL CHECK $$mode $$corner PASS" $$log; then failed="$$failed $$mode/$$corner"; fi; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "model check failed:$$failed"; exit 1; fi
 

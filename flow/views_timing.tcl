@@ -2,32 +2,49 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/7_eco.odb
 set corner $::env(CORNERS)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)
 if {[info exists ::env(VIEWS_TIMING_TCL)]} {
   source $::env(VIEWS_TIMING_TCL)
 }
 
+# The functional models keep the names of release 1.0, and the other modes
+# carry theirs (tile_router_shift_slow), so that a top can load both.
+if {$mode eq "func"} {
+  set name tile_router_$corner
+} else {
+  set name tile_router_${mode}_$corner
+}
+
 # PARASITICS
+# The functional sessions write the hand-off's parasitics. The shift sessions
+# extract the same wires into a file of their own, so that the two sessions
+# of a corner can run side by side.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/tile_router_$corner.spef
+if {$mode eq "func"} {
+  set spef $views/tile_router_$corner.spef
+} else {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+}
+write_spef $spef
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # The port drivers belong to the top, and the written constraints name the
 # slow library for them, which a fast session does not load. The model is
 # made from a copy without those lines.
-set stream [open $views/tile_router_func.sdc]
+set stream [open $views/tile_router_$mode.sdc]
 set lines [split [read -nonewline $stream] \n]
 close $stream
-set model_sdc $::env(OBJECTS_DIR)/tile_router_func_model.sdc
+set model_sdc $::env(OBJECTS_DIR)/${name}_model.sdc
 set stream [open $model_sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $stream
 read_sdc $model_sdc
-read_spef $views/tile_router_$corner.spef
+read_spef $spef
 
 # TIMING MODEL
-write_timing_model -library_name tile_router_$corner -cell_name tile_router \
-  $views/tile_router_$corner.lib
+set model $views/$name.lib
+write_timing_model -library_name $name -cell_name tile_router $model
 
 # CLOCK-TO-OUTPUT DERATES
 # The router writes the port checks with the derates applied but its
@@ -43,7 +60,6 @@ foreach bound {late early} {
   }
   set derate($bound) [lindex $matches 1]
 }
-set model $views/tile_router_$corner.lib
 set stream [open $model]
 set text [split [read -nonewline $stream] \n]
 close $stream

@@ -1,12 +1,13 @@
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set work $::env(WORK_DIR)
 set tolerance_ps [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 2.0}]
-set budgets_file $work/budgets_$corner.sdc
-set flat_file $work/flat_$corner.tsv
+set budgets_file $work/budgets_${mode}_$corner.sdc
+set flat_file $work/flat_${mode}_$corner.tsv
 
 proc fail {message} {
-  puts "MODEL CHECK $::corner FAIL: $message"
+  puts "MODEL CHECK $::mode $::corner FAIL: $message"
   exit 1
 }
 
@@ -33,6 +34,7 @@ set stream [open $::env(SDC_FILE)]
 set lines [split [read -nonewline $stream] \n]
 close $stream
 set base {}
+set held {}
 set budgets {}
 set io_pattern {^set_(input|output)_delay ([-0-9.e]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]$}
 foreach line $lines {
@@ -51,15 +53,21 @@ foreach line $lines {
     # The model's arcs already carry the derates, and the black box is not a
     # design of its own.
     continue
+  } elseif {$view eq "flat" && [regexp {^set_case_analysis 1 \[get_ports \{(\S+)\}\]$} $line -> port]} {
+    lappend held $port
   }
   lappend base $line
 }
 if {[llength $budgets] == 0} {
   fail "no port budget in $::env(SDC_FILE)"
 }
-set base_file $work/base_${view}_$corner.sdc
+set base_file $work/base_${view}_${mode}_$corner.sdc
 set stream [open $base_file w]
-puts $stream [join $base \n]
+if {$view eq "flat"} {
+  puts $stream [join [lsearch -all -inline -not -regexp $base {^set_case_analysis 1 \[get_ports }] \n]
+} else {
+  puts $stream [join $base \n]
+}
 close $stream
 
 # DESIGN
@@ -100,7 +108,7 @@ if {$view eq "flat"} {
     lappend declarations "  $pin_direction($name) $range$name;"
     lappend connections ".$name\($name\)"
   }
-  set wrapper $work/model_top_$corner.v
+  set wrapper $work/model_top_${mode}_$corner.v
   set stream [open $wrapper w]
   puts $stream "module model_top ([join $ports {, }]);"
   puts $stream [join $declarations \n]
@@ -112,12 +120,78 @@ if {$view eq "flat"} {
 }
 read_sdc $base_file
 
+# CLOCK GATES HELD OPEN
+# This timer passes no rising edge through a clock gate whose enable is held
+# at 1, as scan_en holds them in shift, so the registers behind the gates
+# would lose their clock on the flat side. A port held at 1 is held instead
+# at the pins that it reaches through its buffers and inverters, with the
+# value there, and the gates' enables are left free.
+proc held_loads {net value} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $lib_cell is_buffer]} {
+      lappend loads {*}[held_loads [get_nets -of_objects $output] $value]
+    } elseif {[get_property $lib_cell is_inverter]} {
+      lappend loads {*}[held_loads [get_nets -of_objects $output] [expr {1 - $value}]]
+    } else {
+      lappend loads [list $pin $value]
+    }
+  }
+  return $loads
+}
+set free_enables 0
+foreach port $held {
+  set pins(0) {}
+  set pins(1) {}
+  foreach load [held_loads [get_nets $port] 1] {
+    lassign $load pin value
+    set gate 0
+    foreach lib_pin [get_lib_pins -of_objects [get_lib_cells -of_objects [get_cells -of_objects $pin]]] {
+      if {[get_property $lib_pin is_clock] && ![get_property $lib_pin is_register_clock]} {
+        set gate 1
+      }
+    }
+    if {$gate && $value == 1} {
+      incr free_enables
+    } else {
+      lappend pins($value) $pin
+    }
+  }
+  if {[llength $pins(0)] + [llength $pins(1)] == 0} {
+    fail "port $port, held at 1, reaches no pin"
+  }
+  foreach value {0 1} {
+    if {[llength $pins($value)] > 0} {
+      set_case_analysis $value $pins($value)
+    }
+  }
+  puts "Model check $mode $corner: $port held at 1 on [llength $pins(1)] pins and at 0 on [llength $pins(0)]"
+}
+if {[llength $held] > 0} {
+  puts "Model check $mode $corner: $free_enables clock gate enables left free"
+}
+
 # REFERENCE ARRIVALS
 # The timer takes the reference pin's late arrival for every -max delay and
 # its early arrival for every -min delay, on inputs and outputs alike.
 if {$view eq "flat"} {
   # This timer crashes on a pin's arrival asked before any timing report.
   report_worst_slack -max
+
+  # A register without a clock drops its ports from both sides unseen.
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    fail "[llength $unclocked] register clock pins have no clock arrival, first [lindex $unclocked 0]"
+  }
   set references [lsort -unique [lmap budget $budgets {lindex $budget 4}]]
   set stream [open $budgets_file w]
   foreach reference $references {
@@ -210,7 +284,7 @@ if {$view eq "flat"} {
     }
   }
   close $stream
-  puts "Model check $corner: flat analysis of [dict size $results] ports written to $flat_file"
+  puts "Model check $mode $corner: flat analysis of [dict size $results] ports written to $flat_file"
   exit 0
 }
 
@@ -270,7 +344,7 @@ foreach name [dict keys $results] {
 }
 
 # REPORT
-puts "# Port slacks of the timing model against the flat routed block at the $corner corner (ps)."
+puts "# Port slacks of the $mode timing model against the flat routed block at the $corner corner (ps)."
 puts "# Difference: model slack minus flat slack. Tolerance $tolerance_ps ps."
 foreach check {setup hold} {
   lassign [dict get $worst $check] difference name
@@ -285,10 +359,10 @@ if {[llength $misses] > 0} {
     }
     puts [format "%-20s %-5s %9s %9s %8s  %s" $name $check $flat_slack $model_slack $difference $reason]
   }
-  puts "MODEL CHECK $corner FAIL: [llength $misses] of $checked port checks differ by more than $tolerance_ps ps or have no match"
+  puts "MODEL CHECK $mode $corner FAIL: [llength $misses] of $checked port checks differ by more than $tolerance_ps ps or have no match"
   exit 1
 }
 if {$checked == 0} {
   fail "no port check compared"
 }
-puts "MODEL CHECK $corner PASS: $checked port checks within $tolerance_ps ps"
+puts "MODEL CHECK $mode $corner PASS: $checked port checks within $tolerance_ps ps"

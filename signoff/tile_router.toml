@@ -111,6 +111,14 @@ committed = "handoff/tile_router_fast.lib"
 built = "build/handoff/tile_router_fast.lib"
 
 [[rebuilt]]
+committed = "handoff/tile_router_shift_slow.lib"
+built = "build/handoff/tile_router_shift_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/tile_router_shift_fast.lib"
+built = "build/handoff/tile_router_shift_fast.lib"
+
+[[rebuilt]]
 committed = "handoff/tile_router_clock_layers.rpt"
 built = "build/handoff/tile_router_clock_layers.rpt"
 
