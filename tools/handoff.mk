@@ -55,11 +55,17 @@ $(HANDOFF_DIR)/tile_router_%.sdc: $(HANDOFF_STAMP) $(PNR_FLOW)/views_constraints
 	$(call handoff_head,$@,# ,,flow/views_constraints.tcl $* mode)
 
 # TIMING MODELS AND PARASITICS
-# One session a corner, each loading only its own corner's libraries.
+# One session a corner and mode, each loading only its own corner's
+# libraries. The parasitics come from the functional sessions.
 $(HANDOFF_DIR)/tile_router_%.lib: $(HANDOFF_DIR)/tile_router_func.sdc $(PNR_FLOW)/views_timing.tcl \
     $(PNR_VIEWS_TIMING_HOOK)
-	$(call handoff_run,views_timing.tcl,$*,CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK))
+	$(call handoff_run,views_timing.tcl,$*,VIEW_MODE=func CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK))
 	$(call handoff_head,$@,/* , */,flow/views_timing.tcl $* corner)
+
+$(HANDOFF_DIR)/tile_router_shift_%.lib: $(HANDOFF_DIR)/tile_router_shift.sdc $(PNR_FLOW)/views_timing.tcl \
+    $(PNR_VIEWS_TIMING_HOOK)
+	$(call handoff_run,views_timing.tcl,shift_$*,VIEW_MODE=shift CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK))
+	$(call handoff_head,$@,/* , */,flow/views_timing.tcl shift mode $* corner)
 
 $(HANDOFF_DIR)/tile_router_%.spef: $(HANDOFF_DIR)/tile_router_%.lib
 	@test -f $@

@@ -200,10 +200,11 @@ pnr-eco: $(PNR_RESULTS)/7_eco.gds
 
 # HAND-OFF VIEWS
 # Every view is written from the ECO database, and each timing model in a
-# session that loads only its own corner.
+# session that loads only its own corner and mode.
 PNR_VIEWS ?= $(PNR_PROJECT)/build/views
 PNR_VIEW_FILES := tile_router.gds tile_router.v tile_router.lef tile_router_func.sdc \
-  tile_router_shift.sdc tile_router_slow.lib tile_router_fast.lib
+  tile_router_shift.sdc tile_router_slow.lib tile_router_fast.lib \
+  tile_router_shift_slow.lib tile_router_shift_fast.lib
 
 $(PNR_VIEWS)/tile_router.gds: $(PNR_RESULTS)/7_eco.gds
 	@mkdir -p $(PNR_VIEWS)
@@ -231,7 +232,13 @@ PNR_VIEWS_TIMING_HOOK := $(PNR_PROJECT)/tools/joint_inputs.tcl
 $(PNR_VIEWS)/tile_router_%.lib: $(PNR_VIEWS)/tile_router_func.sdc $(PNR_FLOW)/views_timing.tcl \
     $(PNR_VIEWS_TIMING_HOOK)
 	$(PNR_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/views_timing.tcl RUN_LOG_NAME_STEM=8_views_$* \
-	  VIEWS_DIR=$(PNR_VIEWS) CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK)
+	  VIEWS_DIR=$(PNR_VIEWS) VIEW_MODE=func CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK)
+
+# Scan shift models, tile_router_shift_slow.lib and _fast.lib
+$(PNR_VIEWS)/tile_router_shift_%.lib: $(PNR_VIEWS)/tile_router_shift.sdc $(PNR_FLOW)/views_timing.tcl \
+    $(PNR_VIEWS_TIMING_HOOK)
+	$(PNR_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/views_timing.tcl RUN_LOG_NAME_STEM=8_views_shift_$* \
+	  VIEWS_DIR=$(PNR_VIEWS) VIEW_MODE=shift CORNERS=$* VIEWS_TIMING_TCL=$(PNR_VIEWS_TIMING_HOOK)
 
 .PHONY: pnr-views
 pnr-views: $(addprefix $(PNR_VIEWS)/,$(PNR_VIEW_FILES))
