@@ -35,7 +35,9 @@ module tr_edge_setup
 
   // The products a (tx0 + [a > 0]) + b (ty0 + [b > 0]) are reduced to a sum
   // and a carry word in the first stage and added in the second. The two low
-  // bits of this tree's carry word are always 0 and are not stored.
+  // bits of this tree's carry word are always 0 and are not stored. Every
+  // operand is sign-extended, and the top two bits of the sum word leave the
+  // tree as copies of one bit, so the top bit is not stored either.
   localparam int SAVE_BITS = VALUE_BITS;
   localparam int CARRY_LOW = 2;
   localparam int OPERANDS = 18;
@@ -127,7 +129,7 @@ module tr_edge_setup
 
   // FIRST STAGE
   descriptor_t                             es1_descriptor;
-  logic [EDGES-1:0][SAVE_BITS-1:0]         es1_sum;
+  logic [EDGES-1:0][SAVE_BITS-2:0]         es1_sum;
   logic [EDGES-1:0][SAVE_BITS-1:CARRY_LOW] es1_carry;
   logic [4:0]                              es1_window_columns_m1;
   logic [ROW_COUNT_BITS-1:0]               es1_window_rows_m1;
@@ -145,7 +147,8 @@ module tr_edge_setup
 
   always_ff @(posedge es1_clk) begin
     es1_descriptor <= tr_descriptor;
-    es1_sum <= save_sum;
+    for (int k = 0; k < EDGES; k++)
+      es1_sum[k] <= save_sum[k][SAVE_BITS-2:0];
     es1_carry <= save_carry;
     es1_window_columns_m1 <= tr_window_columns_m1;
     es1_window_rows_m1 <= tr_window_rows_m1;
@@ -162,7 +165,7 @@ module tr_edge_setup
     logic [VALUE_BITS-1:0] sum_scaled;
     logic [VALUE_BITS-1:0] carry_scaled;
 
-    assign sum_scaled = es1_descriptor.tile_32 ? {es1_sum[k][SAVE_BITS-2:0], 1'b0} : es1_sum[k];
+    assign sum_scaled = es1_descriptor.tile_32 ? {es1_sum[k], 1'b0} : {es1_sum[k][SAVE_BITS-2], es1_sum[k]};
     assign carry_scaled = es1_descriptor.tile_32 ? {es1_carry[k][SAVE_BITS-2:CARRY_LOW], {(CARRY_LOW + 1){1'b0}}} : {es1_carry[k], {CARRY_LOW{1'b0}}};
     assign origin_value[k] = sum_scaled + carry_scaled + VALUE_BITS'($signed(es1_descriptor.c[k][23:4]));
   end

@@ -46,7 +46,7 @@ module tr_walker
   // PRIMITIVE REGISTERS
   logic                                     primitive_clk;
   logic [4:0]                               window_columns_m1;
-  logic [EDGES-1:0][2:0][MULTIPLE_BITS-1:0] odd_a_multiples;  // 3a, 5a, 7a
+  logic [EDGES-1:0][2:0][11:0]              odd_a_multiples;  // bits 12:1 of 3a, 13:2 of 5a and 7a
 
   // WALK REGISTERS
   logic                             walk_clk;
@@ -87,6 +87,25 @@ module tr_walker
     end
   end
 
+  // ODD MULTIPLES
+  // Only the bits of 3x, 5x and 7x that x and 3x do not already hold are stored. n x agrees with
+  // x in its two low bits when n is 1 mod 4 and with 3x when n is 3 mod 4, and its bits above the
+  // stored ones are copies of the sign of x.
+  function automatic logic [11:0] odd_bits(input logic [11:0] x, input int odd);
+    logic [MULTIPLE_BITS-1:0] multiple;
+    multiple = MULTIPLE_BITS'($signed(x) * odd);
+    return (odd == 3) ? multiple[12:1] : multiple[13:2];
+  endfunction
+
+  function automatic logic [MULTIPLE_BITS-1:0] odd_multiple(input logic [11:0] x, input logic [11:0] three_bits, input logic [11:0] bits, input int odd);
+    if (odd == 3)
+      return {{2{x[11]}}, bits, x[0]};
+    else if (odd % 4 == 1)
+      return {x[11], bits, x[1:0]};
+    else
+      return {x[11], bits, three_bits[0], x[0]};
+  endfunction
+
   // PRIMITIVE COPY
   tr_clock_gate primitive_gate (
     .clk         (clk),
@@ -102,21 +121,21 @@ module tr_walker
     last_columns_m1 <= es2_last_columns_m1;
     last_rows_m1 <= es2_last_rows_m1;
     for (int k = 0; k < EDGES; k++) begin
-      odd_a_multiples[k][0] <= MULTIPLE_BITS'($signed(es2_descriptor.a[k]) * 3);
-      odd_a_multiples[k][1] <= MULTIPLE_BITS'($signed(es2_descriptor.a[k]) * 5);
-      odd_a_multiples[k][2] <= MULTIPLE_BITS'($signed(es2_descriptor.a[k]) * 7);
+      odd_a_multiples[k][0] <= odd_bits(es2_descriptor.a[k], 3);
+      odd_a_multiples[k][1] <= odd_bits(es2_descriptor.a[k], 5);
+      odd_a_multiples[k][2] <= odd_bits(es2_descriptor.a[k], 7);
     end
   end
 
   // ROW MULTIPLES
   // r * b for every row offset r of a window, from b and its stored odd multiples
   if (ODD_ROW_MULTIPLES > 0) begin : odd_rows
-    logic [EDGES-1:0][ODD_ROW_MULTIPLES-1:0][MULTIPLE_BITS-1:0] odd_b_multiples;
+    logic [EDGES-1:0][ODD_ROW_MULTIPLES-1:0][11:0] odd_b_multiples;
 
     always_ff @(posedge primitive_clk) begin
       for (int k = 0; k < EDGES; k++)
         for (int m = 0; m < ODD_ROW_MULTIPLES; m++)
-          odd_b_multiples[k][m] <= MULTIPLE_BITS'($signed(es2_descriptor.b[k]) * (2 * m + 3));
+          odd_b_multiples[k][m] <= odd_bits(es2_descriptor.b[k], 2 * m + 3);
     end
   end
 
@@ -128,7 +147,7 @@ module tr_walker
         assign row_multiples[k][r] = MULTIPLE_BITS'($signed(descriptor.b[k])) << SHIFT;
       end
       else begin : stored
-        assign row_multiples[k][r] = odd_rows.odd_b_multiples[k][(ODD - 3) / 2] << SHIFT;
+        assign row_multiples[k][r] = odd_multiple(descriptor.b[k], odd_rows.odd_b_multiples[k][0], odd_rows.odd_b_multiples[k][(ODD - 3) / 2], ODD) << SHIFT;
       end
     end
   end
@@ -139,11 +158,11 @@ module tr_walker
   for (genvar k = 0; k < EDGES; k++) begin : edge_columns
     assign column_multiples[k][1] = MULTIPLE_BITS'($signed(descriptor.a[k]));
     assign column_multiples[k][2] = MULTIPLE_BITS'($signed(descriptor.a[k])) << 1;
-    assign column_multiples[k][3] = odd_a_multiples[k][0];
+    assign column_multiples[k][3] = odd_multiple(descriptor.a[k], odd_a_multiples[k][0], odd_a_multiples[k][0], 3);
     assign column_multiples[k][4] = MULTIPLE_BITS'($signed(descriptor.a[k])) << 2;
-    assign column_multiples[k][5] = odd_a_multiples[k][1];
-    assign column_multiples[k][6] = odd_a_multiples[k][0] << 1;
-    assign column_multiples[k][7] = odd_a_multiples[k][2];
+    assign column_multiples[k][5] = odd_multiple(descriptor.a[k], odd_a_multiples[k][0], odd_a_multiples[k][1], 5);
+    assign column_multiples[k][6] = column_multiples[k][3] << 1;
+    assign column_multiples[k][7] = odd_multiple(descriptor.a[k], odd_a_multiples[k][0], odd_a_multiples[k][2], 7);
   end
 
   // NEXT WINDOW
@@ -229,7 +248,25 @@ module tr_walker
   end
 
   // COLUMN SUMS
-  logic w1_clk;
+  // The multiples of columns four apart differ by a multiple of 4a, and those of columns two apart
+  // by one of 2a, so their sums agree in the two low bits or in bit 0. Bit 1 is stored for
+  // columns 0 to 3 and bit 0 for columns 0 and 1, and the other columns read theirs there.
+  logic                                           w1_clk;
+  logic [EDGES-1:0][WIN_COLS-1:0][VALUE_BITS-1:0] column_sums;
+  logic [EDGES-1:0][WIN_COLS-1:0][VALUE_BITS-1:2] w1_sum_high;
+  logic [EDGES-1:0][3:0]                          w1_sum_bit1;
+  logic [EDGES-1:0][1:0]                          w1_sum_bit0;
+
+  for (genvar k = 0; k < EDGES; k++) begin : edge_sums
+    assign column_sums[k][0] = window_value[k];
+    for (genvar i = 1; i < WIN_COLS; i++) begin : column
+      assign column_sums[k][i] = window_value[k] + scale_by_tile(column_multiples[k][i], descriptor.tile_32);
+    end
+
+    for (genvar i = 0; i < WIN_COLS; i++) begin : sum
+      assign w1_sums[k][i] = {w1_sum_high[k][i], w1_sum_bit1[k][i % 4], w1_sum_bit0[k][i % 2]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -248,9 +285,12 @@ module tr_walker
 
   always_ff @(posedge w1_clk) begin
     for (int k = 0; k < EDGES; k++) begin
-      w1_sums[k][0] <= window_value[k];
-      for (int i = 1; i < WIN_COLS; i++)
-        w1_sums[k][i] <= window_value[k] + scale_by_tile(column_multiples[k][i], descriptor.tile_32);
+      for (int i = 0; i < WIN_COLS; i++)
+        w1_sum_high[k][i] <= column_sums[k][i][VALUE_BITS-1:2];
+      for (int i = 0; i < 4; i++)
+        w1_sum_bit1[k][i] <= column_sums[k][i][1];
+      for (int i = 0; i < 2; i++)
+        w1_sum_bit0[k][i] <= column_sums[k][i][0];
     end
     w1_last_column <= row_end;
     w1_last_row <= rows_left == '0;
