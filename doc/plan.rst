@@ -236,6 +236,15 @@ runs called for no RTL change: setup and hold were met at every corner, and ever
 flow. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
+Release 1.1 changes the RTL once after the freeze, in commit b440333, for a reason from the
+synthesis report. A synthesis allowed to join registers joined 42 register bits of the release 1.0
+RTL with a twin, and the equal-register check finds 87. The walker now stores only the bits of 3a,
+5a, 7a, 3b, 5b and 7b that a, b, 3a, 3b and the sign do not already hold, and only bit 1 of columns 0
+to 3 and bit 0 of columns 0 and 1 of the column sums. The edge setup leaves out the top bit of its
+carry-save sum word, which repeats the bit below. Ports, flow control and cycles are unchanged, and
+the new netlist is proved to act at the ports as the release 1.0 RTL (run record Equal register
+bits).
+
 The outline is fixed with the RTL. The die, ring included, is 1.6:1, and the cells (flip-flops at
 their scan size) and macros fill 52% of the core at the floorplan. The outline script derives it
 from the netlist by query:
