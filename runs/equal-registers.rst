@@ -19,6 +19,8 @@ Runs
 - syn-5 (b440333, work folder): synthesis of the new RTL with the project's script.
 - check-2 (``make equal-registers`` on syn-5): ``EQUAL REGISTERS PASS: 4904 register bits, none
   equal to another``.
+- free-2 (b440333, work folder): the scratch synthesis of free-1 on the new RTL. It joined no
+  register, and all 4,904 stayed.
 - equiv-5: the project's equivalence job on syn-5 against the RTL of b440333, ``EQUIVALENT (exit
   0)``.
 - ports-1: the same job with the release 1.0 RTL (44afeca) as the reference and the syn-5 netlist
