@@ -4,7 +4,8 @@ Tile router integration notes
 The router is handed to chip integration as a hard block. ``make handoff`` writes its views from the
 signed-off layout after the ECO stage into ``build/handoff``, and the small views are committed
 under ``handoff/``. Every figure below names the run that gave it: release-1.0 is the release run
-(run record *Release 1.0*) and model-2 its timing model check (run record *Timing model check*).
+(run record *Release 1.0*), model-2 its timing model check of the functional models, and model-3 the
+check of the models of both modes on the same layout (both in the run record *Timing model check*).
 
 Hand-off files
 --------------
@@ -26,7 +27,11 @@ Hand-off files
      - pin map: edge, count, first and last pin and span of each pin group
    * - ``tile_router_slow.lib``, ``tile_router_fast.lib``
      - yes
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with the long-life derates
+     - timing models of functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with the
+       long-life derates
+   * - ``tile_router_shift_slow.lib``, ``tile_router_shift_fast.lib``
+     - yes
+     - timing models of scan shift at SS and FF, with the same derates
    * - ``tile_router.v``
      - no
      - final netlist with scan
@@ -187,19 +192,90 @@ port setup slack at ``die2_ready`` (+48.2 ps at SS) and its worst port hold slac
 Timing models
 -------------
 
-Each model was written in a session that loaded only its own corner, from the functional constraints
-without the port driving cells, which belong to the top. A top that reads them must allow for three
-points:
+There is one model for each mode and corner. Each was written in a session that loaded only its own
+corner, from the hand-off constraints of its mode without the port driving cells, which belong to
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Library
+     - Mode and clock
+     - Corner
+   * - ``tile_router_slow.lib``
+     - ``tile_router_slow``
+     - functional, ``clk`` at 1.0 GHz
+     - SS
+   * - ``tile_router_fast.lib``
+     - ``tile_router_fast``
+     - functional, ``clk`` at 1.0 GHz
+     - FF
+   * - ``tile_router_shift_slow.lib``
+     - ``tile_router_shift_slow``
+     - scan shift, ``scan_clk`` at 100 MHz on ``clk``
+     - SS
+   * - ``tile_router_shift_fast.lib``
+     - ``tile_router_shift_fast``
+     - scan shift, ``scan_clk`` at 100 MHz on ``clk``
+     - FF
+
+Every model names its cell ``tile_router``, so the block's instance in the chip netlist links to any
+of them. The library names differ, so that one session can read the models of both modes and time
+each mode with its own. The functional models keep their names from release 1.0. A top that reads
+the models must allow for these points:
 
 - The models carry the block's derates (1.092 late and 0.95 early on cells and nets, 1.144 and 0.90
   on the queue macros). The top must set the block instance's own cell derates to 1.0, or its global
   derates apply a second time.
 - Clock uncertainty is not in the models. The top applies its own.
-- ``scan_out`` has no arc, since it is held at 0 in functional mode. Shift timing at the top needs
-  the shift constraints and flat timing of the block.
+- A shift model holds only with ``scan_en`` at 1, and a functional model only with ``scan_en`` at 0.
+  Neither has an arc on ``scan_en`` itself.
+- ``scan_out`` has arcs in the shift models only. In functional mode it is held at 0 and has none.
+- The shift models keep the setup and hold arcs of the functional inputs and the clock-to-output
+  arcs of the functional outputs, with the values of the functional models. The scan flip-flops'
+  Liberty has a check on D that holds whatever ``scan_en`` is, so flat timing keeps those checks in
+  shift as well. Apart from ``scan_out``, the shift models differ from the functional ones only in
+  the clock pin's pulse width and early clock tree delay, by less than 1.2 ps.
 
-Against flat timing of the routed block under the same constraints, the models agree within 0.77 ps
-on setup and 0.18 ps on hold at every port, at SS and FF (model-2).
+Against flat timing of the routed block under the same constraints, every port of every model agrees
+within 0.77 ps (model-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Port checks
+     - Worst setup difference
+     - Worst hold difference
+   * - functional, SS
+     - 1,482
+     - -0.77 ps (``die1_data[59]``)
+     - -0.12 ps (``die0_data[85]``)
+   * - functional, FF
+     - 1,482
+     - -0.26 ps (``die1_data[59]``)
+     - -0.18 ps (``die3_data[89]``)
+   * - shift, SS
+     - 1,514
+     - -0.77 ps (``die1_data[59]``)
+     - -0.29 ps (``scan_out[9]``)
+   * - shift, FF
+     - 1,514
+     - -0.27 ps (``scan_out[11]``)
+     - -0.18 ps (``die3_data[89]``)
+
+A difference is the model's slack minus the flat slack. The shift models have 32 checks more than
+the functional ones, the setup and hold checks of the 16 ``scan_out`` bits.
+
+The check compares the worst setup and hold slack of each port, and nothing else. It does not compare
+the models' transition, capacitance, pulse width and minimum period limits or the clock tree delays
+of ``clk``. The flat side reads the hand-off parasitics, not sign-off's own extraction. In shift it
+leaves the enables of the 26 clock gates free, because its timer passes no clock through a gate whose
+enable is held at 1 (run record *Timing model check*). The gates are open in shift either way, but
+their enable checks, which do not apply while ``scan_en`` is high, are then timed on the flat side
+too. Only ``setup_valid`` has its worst path at such a check, the setup check of the input gate's
+enable, in both modes, and the shift models carry that arc as well.
 
 Scan
 ----
@@ -210,6 +286,32 @@ scan-shift``, which shifted every chain at 10 ns without a mismatch). Every SDFH
 so chain 0, of odd length, inverts its stream. ``scan_en`` is also the test enable of the clock
 gates. Each ``scan_out`` bit is ANDed with ``scan_en``, so it is 0 in functional mode. Capture at
 speed is not part of this block's sign-off.
+
+In shift the chip times the chains with the shift models and the shift constraints, ``scan_clk`` at
+10 ns on ``clk`` and ``scan_en`` held at 1. The budgets of ``scan_in`` and ``scan_out`` are 4 ns
+each, counted from the same reference pin as in functional mode, and the functional ports keep
+their functional budgets against ``scan_clk``. At these budgets the block alone has the following
+worst port slacks in shift, from the flat analysis of model-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - ``scan_in``
+     - +5,718.4 ps (``scan_in[14]``)
+     - +43.0 ps (``scan_in[10]``)
+     - +12.1 ps (``scan_in[2]``)
+   * - ``scan_out``
+     - +5,729.5 ps (``scan_out[10]``)
+     - +111.7 ps (``scan_out[15]``)
+     - +51.9 ps (``scan_out[15]``)
+   * - every port
+     - +5,718.4 ps (``scan_in[14]``)
+     - +33.0 ps (``die2_ready``)
+     - +10.0 ps (``setup_data[178]``)
 
 Queue macros
 ------------

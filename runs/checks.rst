@@ -52,6 +52,13 @@ The bad inputs were made in scratch folders and are not kept.
        before its clock-to-output arcs were scaled; a missing input file
      - ``MODEL CHECK slow FAIL: 1482 of 1482 port checks differ by more than 2.0 ps``; 932 of 1,482;
        ``MODEL CHECK slow FAIL: no file ...`` (runs/model-check.rst)
+   * - timing model check, both modes
+     - a shift model written without the clock-to-output scaling; the functional model under the
+       shift constraints; a flat side on which the constant of ``scan_en`` reached the clock gates
+     - ``MODEL CHECK shift slow FAIL: 962 of 1514 port checks differ by more than 2.0 ps``; 32 of
+       1,514 (``scan_out``, no arc), each with both functional verdicts passing and ``model check
+       failed: shift/slow shift/fast``; ``4351 register clock pins have no clock arrival`` (run record
+       *Timing model check*, Shift models)
    * - hand-off provenance
      - a build with no sign-off run
      - ``handoff: no passing sign-off run of this layout in the build``, exit 1

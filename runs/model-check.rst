@@ -2,9 +2,10 @@ Timing model check
 ==================
 
 The block's timing models must time every port as the routed block does. ``make model-check`` times
-each corner's model as a black box under the hand-off constraints and compares each port's worst
+each model as a black box under the hand-off constraints of its mode and compares each port's worst
 setup and hold slack with flat timing of the netlist and that corner's parasitics, with the same
-derates and constraints, in ``sta``. A port passes within 2 ps. The budgets name a register's clock
+derates and constraints, in ``sta``. It does so for functional mode and scan shift at SS and FF, four
+verdicts, and fails if any of them fails. A port passes within 2 ps. The budgets name a register's clock
 pin as their reference, which the black box does not have, so the model side gets that pin's flat
 clock arrival added to each budget as a number.
 
@@ -27,6 +28,10 @@ They found and fixed the model faults below. model-2 is the check of the 1.6:1 l
 - model-2: ``make model-check`` on the hand-off views of release-1.0, after ``make handoff`` on the
   release build. The same check on the build of signoff-3, whose layout is equal, printed the same
   lines.
+- model-3: the first check of the shift models, on the release-1.0 layout. ``make handoff-views`` in
+  a copy of the release build (40 s on 4 threads) rewrote every view, and all but the manifest and
+  the two new shift models are equal byte for byte to those of release-1.0. ``make model-check`` then
+  took 3.3 minutes on 4 threads for the four verdicts. The layout was not redone.
 
 Cause and fix
 -------------
@@ -117,6 +122,106 @@ Lines from model-2::
     Worst hold difference: -0.18 ps at die3_data[89]
     MODEL CHECK fast PASS: 1482 port checks within 2.0 ps
 
+Shift models
+------------
+
+The shift models are written as the functional ones are, from the shift constraints (``scan_clk`` at
+10 ns, ``scan_en`` held at 1) with the same scaling of the clock-to-output and clock tree delays.
+The first check of them stopped on the flat side, before any comparison:
+
+::
+
+    MODEL CHECK shift slow FAIL: no max clock arrival at reference pin walker.w1_sums[294]$_DFF_P_/CLK
+
+``sta`` passes no rising edge through a clock gate whose enable is held at 1. With ``scan_en`` held
+at the port, the 26 clock gates got it on their test enables, and 4,351 of the 5,017 register clock
+pins had no clock. The router clocks them, and its shift models carry their arcs. A reference pin
+behind a gate made the failure visible here, but a port whose paths all end behind a gate would have
+had no path on either side and dropped out of the comparison unseen.
+
+The flat side now holds a port that the constraints hold at 1 at the pins that it reaches through
+its buffers and inverters instead, with the value there, and leaves the enables of clock gates free.
+For ``scan_en`` that is 5,007 pins at 1 (the 4,991 flip-flops' scan enables and the 16 ``scan_out``
+gates) and 26 gate enables. The flat side also fails when any register clock pin has no clock
+arrival. A draft that held only the first two pins of the ``scan_en`` tree, from which the constant
+still reached the gates, failed there with ``4351 register clock pins have no clock arrival``.
+
+The derate scaling holds for the shift models too: a shift model written without it fails at every
+clock-to-output arc, as the functional model did, and with it every port is within 0.77 ps
+(model-3). The functional model checked against the shift constraints fails only on ``scan_out``,
+which has no arc in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift model
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - Result
+   * - scaled, flat side with ``scan_en`` held at the port
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL, no clock at the reference pin
+   * - bad input: as the router writes it, without the scaling
+     - +41.93 ps
+     - +21.76 ps
+     - +21.89 ps
+     - +11.23 ps
+     - FAIL, 962 of 1,514 checks at each corner
+   * - clock-to-output delays scaled (model-3)
+     - -0.77 ps
+     - -0.29 ps
+     - -0.27 ps
+     - -0.18 ps
+     - PASS
+   * - bad input: the functional model
+     - -0.77 ps
+     - -0.12 ps
+     - -0.25 ps
+     - -0.18 ps
+     - FAIL, 32 of 1,514 (``scan_out``, no arc)
+
+The unscaled model was written by a copy of the view script without its scaling step, into a scratch
+folder with copies of the good functional models and the shift constraints. The functional model was
+copied there under the shift models' names. Each was checked with ``make model-check
+MODEL_CHECK_MODELS=DIR``, which passed both functional verdicts, failed both shift verdicts and
+ended in ``model check failed: shift/slow shift/fast``, exit 2 from make.
+
+Lines from model-3::
+
+    Worst setup difference: -0.77 ps at die1_data[59]
+    Worst hold difference: -0.12 ps at die0_data[85]
+    MODEL CHECK func slow PASS: 1482 port checks within 2.0 ps
+    Worst setup difference: -0.26 ps at die1_data[59]
+    Worst hold difference: -0.18 ps at die3_data[89]
+    MODEL CHECK func fast PASS: 1482 port checks within 2.0 ps
+    Worst setup difference: -0.77 ps at die1_data[59]
+    Worst hold difference: -0.29 ps at scan_out[9]
+    MODEL CHECK shift slow PASS: 1514 port checks within 2.0 ps
+    Worst setup difference: -0.27 ps at scan_out[11]
+    Worst hold difference: -0.18 ps at die3_data[89]
+    MODEL CHECK shift fast PASS: 1514 port checks within 2.0 ps
+
+Lines from the unscaled shift model::
+
+    scan_out[15]  setup 5822.327637 5854.140625 +31.81  clock-to-output arc optimistic: arrival 353.8 in the model, 385.7 flat (ratio 1.090), ...
+    MODEL CHECK shift slow FAIL: 962 of 1514 port checks differ by more than 2.0 ps or have no match
+    MODEL CHECK shift fast FAIL: 962 of 1514 port checks differ by more than 2.0 ps or have no match
+
+Lines from the functional model under the shift constraints::
+
+    scan_out[15]  setup 5822.327637  -  -  no setup arc in the model (flat path at queue[3].die_queue.head_record[2]$_DFFE_PP_/QN)
+    MODEL CHECK shift slow FAIL: 32 of 1514 port checks differ by more than 2.0 ps or have no match
+    MODEL CHECK shift fast FAIL: 32 of 1514 port checks differ by more than 2.0 ps or have no match
+
+In functional mode no port is held at 1, and the functional verdicts of model-3 print the same
+figures as model-2. The verdict lines now name the mode. Those of model-1 and model-2 above are given
+as they were printed then.
+
 Reproducibility
 ---------------
 
@@ -131,8 +236,11 @@ one by the sign-off run.
 Not checked
 -----------
 
-- Shift mode: the models are written from the functional constraints only, and ``scan_out``, held at
-  0 there, has no arc.
+- In shift the flat side leaves the clock gates' enables free, so their enable checks, void while
+  ``scan_en`` is high, are timed on it too. Only ``setup_valid`` has its worst path at one.
+- Both sides keep the D checks of the scan flip-flops in shift, since the flip-flops' Liberty has a
+  D check without a condition. The shift models therefore time the functional inputs as the
+  functional models do, which shift at the top does not need.
 - Limits in the models (transition, capacitance, pulse width, minimum period) and the clock tree
   delays of ``clk`` are not compared, only port slacks.
 - The flat side reads the hand-off SPEF, not sign-off's own extraction.
