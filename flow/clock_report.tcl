@@ -58,6 +58,10 @@ dict for {name figures} $below {
 }
 close $stream
 puts "Clock layers: [dict size $below] nets above the leaf level, $offenders of them routed below $lowest"
-if {$offenders > 0} {
+# A guide is only the router's plan for the wire, so after global routing an
+# offender is reported, and the routed layout decides.
+if {$offenders > 0 && $routed} {
   error "clock layers: $offenders clock nets above the leaf level leave $::clock_trunk_layers, see $report"
+} elseif {$offenders > 0} {
+  puts "Clock layers: $offenders nets have guides below $lowest beyond pin access, see $report"
 }

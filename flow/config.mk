@@ -12,6 +12,9 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
 
 # LIBRARIES AND CORNERS
+# LVT comes first, so that the clock tree is LVT and keeps its slew within
+# 50 ps. Port buffers, hold cells and the Vt recovery of the ECO name RVT
+# themselves.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -40,8 +43,15 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # PLACEMENT
+# Port buffers are the smallest RVT buffer, which drives the 5 fF of a port
+# within the slew limit. The placement is timing driven by net weights only:
+# the buffers that it put in on the way were chosen for a spread that is not
+# final, and the repair after placement buffers the final one with half as
+# many.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
@@ -51,13 +61,31 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
+
+# TIMING MARGINS
+# Setup repair keeps 22 ps in hand, so that the extracted layout keeps the
+# 20 ps that release 1.0 shipped with. Hold is repaired to 5 ps after the
+# tree and again on the routed layout (HOLD_REPAIR_MARGIN, cts_post.tcl and
+# eco.tcl). Global routing repairs only what misses hold, since its estimate
+# of the wires is not the one that counts.
+export SETUP_SLACK_MARGIN = 22
+export HOLD_SLACK_MARGIN = -1
+export HOLD_REPAIR_MARGIN = 5
+
+# RECOVERY
+# After the tree, repair buffers and drive that no path needs come out while
+# every pin on the nets concerned stays at or under RECOVERY_SLEW, 8 ps inside
+# the 80 ps limit as estimated on the placement. The ECO takes LVT cells back
+# to RVT where setup keeps SETUP_SLACK_MARGIN and the output transition stays
+# under VT_RECOVERY_SLEW on the extracted wires.
+export RECOVERY_SLEW = 72
+export VT_RECOVERY_SLEW = 76
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_report.tcl
 
 # FINISH

@@ -1,3 +1,6 @@
+# SCAN CHAINS BY CLOCK LEAF
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers, which the
 # constraints compute once the tree is built.
@@ -16,8 +19,19 @@ foreach corner {slow fast} {
 report_clock_latency -corner slow -digits 1
 report_clock_skew -corner slow -digits 1
 
-# REPAIR
-repair_timing_helper
+# REPAIR AND RECOVERY
+# Setup first. Buffers and drive that the sizing of setup repair left without
+# a use come out next, while the setup margin and the slew limit hold. A
+# second setup repair would size the whole design again, so none follows.
+# Hold comes last, with the delay cells. CTS_HOLD_ARGS holds the router's
+# options for the hold step.
+repair_timing_helper -setup
+source $::env(FLOW_DIR)/buffer_recovery.tcl
+recover_buffers $::env(SETUP_SLACK_MARGIN) $::env(HOLD_REPAIR_MARGIN) $::env(RECOVERY_SLEW)
+source $::env(FLOW_DIR)/size_recovery.tcl
+recover_sizes $::env(SETUP_SLACK_MARGIN) $::env(RECOVERY_SLEW)
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold {*}$::env(CTS_HOLD_ARGS)
 detailed_placement
 check_placement -verbose
 

@@ -53,9 +53,10 @@ proc report_corners {title} {
 report_corners "Before the ECO"
 
 # SNAPSHOT
-# Master and place of every cell, and the pins of every net.
+# Footprint and place of every cell, and the pins of every net. A cell that
+# changes only its threshold voltage keeps its footprint and its wires.
 proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation]
+  list [regsub {_ASAP7_75t_[RLS]$} [[$inst getMaster] getName] {}] [$inst getLocation]
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -89,7 +90,17 @@ set_case_analysis 0 [get_ports scan_en]
 # ECO_HOLD_ARGS holds the router's options that keep hold repair to the
 # endpoints that miss the margin.
 repair_timing_helper -setup
-repair_timing_helper -hold {*}$::env(ECO_HOLD_ARGS)
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold {*}$::env(ECO_HOLD_ARGS)
+
+# LEAKAGE
+# As for the repair, the case analysis is lifted so that the scan_en tree is
+# held to the slew limit too.
+source $::env(FLOW_DIR)/buffer_recovery.tcl
+source $::env(FLOW_DIR)/vt_recovery.tcl
+unset_case_analysis [get_ports scan_en]
+recover_vt $::env(SETUP_SLACK_MARGIN) $::env(VT_RECOVERY_SLEW)
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE NEW AND CHANGED CELLS
 # Cells that the repair left as they were are locked, so that their wires

@@ -40,12 +40,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from 3,844.0 um2 of cells at scan size
+# and 2,247.2 um2 of macros, and later netlists keep it. The netlist's own
+# figures above give the utilization that it starts at.
+set frozen_area [expr {3844.0 + 2247.2}]
+
 # OUTLINE
 # The die, ring included, is 1.6:1. The core height is a whole number of rows, chosen among those
 # near the exact solution for the die aspect closest to 1.6, and the width takes up the rounding
 # so that the utilization stays at its target. The north macro row is offset from the core edge
 # to keep its M4 pins on track.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_area [expr {$frozen_area / $target_utilization}]
 set ring [expr {2 * $core_margin}]
 set ideal_height [expr {(-($aspect_ratio - 1.0) * $ring + sqrt(pow(($aspect_ratio - 1.0) * $ring, 2) \
   + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
@@ -62,9 +68,7 @@ for {set rows [expr {int($ideal_height / $row_height) - 3}]} \
   }
 }
 
-# The two macro rows need at least 16 um between them for the die split logic. A netlist too
-# small to fill the outline at the target keeps the aspect ratio and runs at a lower utilization,
-# which the plan check then rejects.
+# The two macro rows need at least 16 um between them for the die split logic.
 set least_height [expr {ceil((2 * $macro_height + 16.0) / $row_height) * $row_height}]
 if {$core_height < $least_height} {
   set core_height $least_height
