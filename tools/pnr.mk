@@ -24,6 +24,11 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # the builder gets 40 ps. At 80 the first 1.6:1 layout came out at 87.3 ps.
 PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40
 
+# HOLD REPAIR OPTIONS
+# After the tree only the endpoints that miss the margin are repaired. The
+# router's default also pads those that meet it narrowly.
+PNR_CTS_HOLD_ARGS ?= -hold_missed_only
+
 # ROUTING HOOK
 PNR_GLOBAL_ROUTE_HOOK := $(PNR_PROJECT)/tools/clock_routing.tcl
 
@@ -34,7 +39,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -C $(PNR_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_FLOW)/config.mk WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
-  CTS_ARGS="$(PNR_CTS_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(PNR_GLOBAL_ROUTE_HOOK) \
+  CTS_ARGS="$(PNR_CTS_ARGS)" CTS_HOLD_ARGS="$(PNR_CTS_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(PNR_GLOBAL_ROUTE_HOOK) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # STAGE INPUTS
@@ -51,9 +56,11 @@ PNR_INPUTS_2_4_floorplan_pdn = $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/pdn_check.tcl $(P
 PNR_INPUTS_3_1_place_gp_skip_io = $(PNR_FLOW)/scan_stitch.tcl
 PNR_INPUTS_3_3_place_gp = $(PNR_FLOW)/place_checks.tcl
 PNR_INPUTS_3_5_place_dp = $(PNR_FLOW)/place_report.tcl
-PNR_INPUTS_4_1_cts = $(PNR_FLOW)/cts_pre.tcl $(PNR_FLOW)/cts_post.tcl
-PNR_VALUES_4_1_cts = $(PNR_CTS_ARGS)
-PNR_INPUTS_5_1_grt = $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/clock_report.tcl $(PNR_GLOBAL_ROUTE_HOOK)
+PNR_INPUTS_4_1_cts = $(PNR_FLOW)/cts_pre.tcl $(PNR_FLOW)/cts_post.tcl $(PNR_FLOW)/scan_restitch.tcl \
+  $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/size_recovery.tcl
+PNR_VALUES_4_1_cts = $(PNR_CTS_ARGS) $(PNR_CTS_HOLD_ARGS)
+PNR_INPUTS_5_1_grt = $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/clock_report.tcl $(PNR_FLOW)/grt_post.tcl \
+  $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/size_recovery.tcl $(PNR_GLOBAL_ROUTE_HOOK)
 PNR_INPUTS_5_2_route = $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/clock_report.tcl
 PNR_INPUTS_6_report = $(PNR_FLOW)/upper_layer_rc.tcl
 
@@ -178,7 +185,8 @@ PNR_LOGS := $(PNR_DIR)/logs/asap7/tile_router/base
 PNR_GDS := $(PNR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PNR_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/fastroute.tcl \
+$(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl \
+    $(PNR_FLOW)/vt_recovery.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/config.mk $(PNR_FLOW)/fastroute.tcl \
     $(PNR_FLOW)/clock_report.tcl $(PNR_GLOBAL_ROUTE_HOOK)
 	$(PNR_MAKE) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=7_eco REPORTS_DIR=$(PNR_ECO_REPORTS) ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
