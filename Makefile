@@ -34,13 +34,15 @@ ci-summary: ci-function ci-layout
 # SIGN-OFF
 # The ECO layout is the one signed off and handed off.
 # The project's own checks cover what the sign-off command does not measure: the scan chains,
-# clock skew and insertion over every register and macro clock pin, and the clock trunk layers.
+# clock skew and insertion over every register and macro clock pin, the clock trunk layers and
+# register bits that equal another.
 FINAL := $(PNR_RESULTS)/7_eco
 # For example --record, after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
 
 signoff: synth pnr-eco pnr-views xcheck
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory equal-registers
 	$(MAKE) --no-print-directory slvt NETLIST=$(FINAL).v
 	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FINAL).def
 	$(MAKE) --no-print-directory handoff-views

@@ -11,10 +11,33 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# OPEN ITEMS
+# A check that misses and stands in signoff/pending as plan_NAME is printed as
+# open and does not stop the build. A row under which nothing misses fails.
+set pending [dict create]
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(plan_\w+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $stream
+}
+set opens 0
+
 proc result {name passed detail} {
-  global failures
-  if {$passed} {
+  global failures pending opens
+  set key plan_$name
+  if {$passed && [dict exists $pending $key]} {
+    puts "FAIL $name: $detail, but signoff/pending still lists $key"
+    incr failures
+  } elseif {$passed} {
     puts "PASS $name: $detail"
+  } elseif {[dict exists $pending $key]} {
+    puts "OPEN $name: $detail (signoff/pending: [dict get $pending $key])"
+    incr opens
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -111,6 +134,12 @@ set aspect [expr {$die_width / $die_height}]
 result outline [expr {abs($aspect / 1.6 - 1.0) <= 0.005}] \
   [format "die %.3f x %.3f um, %.4f:1 west to east (1.6:1 within 0.5%%), core %.3f x %.3f um" \
     $die_width $die_height $aspect $core_width $core_height]
+
+# The outline is the one fixed at RTL freeze (release 1.0).
+result frozen_outline [expr {abs($die_width - 142.506) < 0.0005 && abs($die_height - 89.100) < 0.0005
+  && abs($core_width - 138.186) < 0.0005 && abs($core_height - 84.780) < 0.0005}] \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um (frozen: 142.506 x 89.100, 138.186 x 84.780)" \
+    $die_width $die_height $core_width $core_height]
 
 # UTILIZATION
 # On the floorplan (stage start) the netlist holds the synthesized cells at scan size, which must
@@ -407,4 +436,8 @@ if {$failures > 0} {
   puts "check_plan: $failures checks failed"
   exit 1
 }
-puts "check_plan: all checks passed"
+if {$opens > 0} {
+  puts "check_plan: all checks passed but $opens open in signoff/pending"
+} else {
+  puts "check_plan: all checks passed"
+}

@@ -42,6 +42,30 @@ reason = "scan flip-flops and chains are inserted after the floorplan and stitch
 [power]
 workload = "test=workload"
 
+# RELEASE 1.1 TARGETS
+# Area and power come back from the layout, and the recovery keeps the timing
+# margins that release 1.0 was handed off with.
+[[goal]]
+figure = "cell_area_um2"
+max = 4345
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.98
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
 # PORTS
 # The specification gives budgets for the setup and die ports in functional mode only. The rest
 # are ours: reset and scan budgets, the same port budgets against the shift clock, and the driver
