@@ -44,10 +44,10 @@ proc result {name passed detail} {
   }
 }
 
-# Repair places buffers and pairs of inverters on long nets, and the chains
-# and the scan enable are traced through both.
+# Repair places buffers, delay cells and pairs of inverters on long nets, and the chains
+# and the scan enable are traced through them.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Follows a net forward through repeaters and returns the input pins it

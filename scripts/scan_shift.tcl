@@ -27,7 +27,7 @@ proc net_driver {net} {
   return NULL
 }
 
-# Follows a net back through buffers and pairs of inverters and returns the
+# Follows a net back through buffers, delay cells and pairs of inverters and returns the
 # port at its start, or an empty string.
 proc source_port {net} {
   set inversions 0
@@ -39,7 +39,7 @@ proc source_port {net} {
     set master [[[$driver getInst] getMaster] getName]
     if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
-    } elseif {![regexp {^BUF} $master]} {
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -89,7 +89,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend flops [$inst getName]
       incr inversions
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^BUF} $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
