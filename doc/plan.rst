@@ -182,8 +182,12 @@ Clocks, reset and test
   Each gate's enable is ORed with the internal reset, so reset state loads in every group, and its
   test enable is ``scan_en``.
 - Full scan: after the floorplan every flip-flop becomes an SDFH, and 16 chains are stitched by
-  location after global placement. SDFH has only an inverted output, so the chains invert. Each
-  ``scan_out`` bit is ANDed with ``scan_en``, so it is 0 in functional mode.
+  location after global placement. Once the clock tree is built they are stitched again leaf by
+  leaf, so that a flop's scan input comes from a flop on its own leaf and shift paths need no hold
+  pads. Leaves are sorted west to east and cut into 16 chains of equal length, and each chain runs
+  north through its west half and back south, so both ends stay near their pins. SDFH has only an
+  inverted output, so the chains invert. Each ``scan_out`` bit is ANDed with ``scan_en``, so it is 0
+  in functional mode.
 
 Grade change
 ------------
@@ -228,6 +232,28 @@ width. M8 carries only the via stacks. An M8 strap runs along the rails, so it c
 nets, and the grid builder then rejects the rails between the straps as unconnected. Signals route on
 M1 to M7.
 
+Repair and recovery
+-------------------
+
+The 80 ps transition limit binds most of the added cells: an x1 gate at SS meets it up to about
+4 fF, a dozen um of wire with a few loads. We let the flow's repairs add what the limit and the
+clock ask for, and then take out what no path needs:
+
+- Setup repair aims at 22 ps, so that the extracted layout keeps the 20 ps of release 1.0. Hold is
+  repaired to 5 ps with the kit's delay cells, which give about twice the delay of a buffer for
+  their area, after the clock tree on the endpoints that miss and on the routed layout.
+- The scan enable's setup is timed in shift mode only, where it has 10 ns. Its hold paths stay
+  timed in the flow.
+- After setup repair on the clock tree and again on the global routes, each repair buffer comes
+  out, and each cell steps down a drive, while the setup margin, the hold margin and 72 ps of
+  transition (8 ps inside the limit, on estimated wires) hold on the changed net and on the outputs
+  of the cells behind it.
+- On the routed layout the ECO takes LVT cells back to RVT where setup keeps 22 ps and transitions
+  stay within 76 ps. LVT leaks about ten times as much as RVT, and the two share their footprints,
+  so no wire changes.
+- Each queue macro has one tie cell for its 64 write-mask pins, and the port buffers are the
+  smallest RVT buffer.
+
 RTL freeze
 ----------
 
@@ -245,11 +271,12 @@ carry-save sum word, which repeats the bit below. Ports, flow control and cycles
 the new netlist is proved to act at the ports as the release 1.0 RTL (run record Equal register
 bits).
 
-The outline is fixed with the RTL. The die, ring included, is 1.6:1, and the cells (flip-flops at
-their scan size) and macros fill 52% of the core at the floorplan. The outline script derives it
-from the netlist by query:
+The outline is fixed with the RTL. The die, ring included, is 1.6:1, and at the freeze the cells
+(flip-flops at their scan size) and macros filled 52% of the core at the floorplan. The outline
+script derives it from the areas of that netlist, which it keeps as figures, so that a later netlist
+does not move it:
 
-- The core area is the cell and macro area over 0.52.
+- The core area is the frozen cell and macro area, 3,844.0 and 2,247.2 um2, over 0.52.
 - The core ring is 2.16 um on every side, which puts the core's corner on the M4 and M5 tracks.
 - The core height is a whole number of rows (0.27 um). A step of eight rows, which would keep the
   north macro row flush with the core edge on the M4 pitch, admits no outline near both targets
@@ -257,7 +284,7 @@ from the netlist by query:
   macro row instead, and pick the row count whose die is closest to 1.6:1 once the width is rounded
   to whole sites for 52%.
 
-The outline of the current netlist (synthesis of e7d7bc7 with the grade above) is:
+The frozen outline (synthesis of e7d7bc7 with the grade above) is:
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +305,9 @@ The outline of the current netlist (synthesis of e7d7bc7 with the grade above) i
      - 11,715
      - 1.630:1
 
-The core holds 3,844 um2 of cells and 2,247 um2 of macros at the floorplan, a utilization of 52.0%.
+At the freeze the core held 3,844 um2 of cells and 2,247 um2 of macros at the floorplan, a
+utilization of 52.0%. The netlist of release 1.1 holds 3,782 um2 of cells, so it starts at 51.5%,
+half a point under the target. The die area limit of the specification (12,600 to 12,900 um2)
+keeps the outline, and the miss stands in ``signoff/pending``.
 The north macro row stands 0.012 um below the core edge. The macro rows leave 17.6 um between them
 for the die split logic.

@@ -42,6 +42,13 @@ The bad inputs were made in scratch folders and are not kept.
      - a placed DEF with one macro orientation flipped; the floorplan of release-1 (ba9ff48)
      - fail on the die 1 orientation, exit 1; ``FAIL outline: die 141.048 x 90.720 um, 1.5548:1 west
        to east (1.6:1 within 0.5%)``, exit 1
+   * - plan check, frozen outline and open items
+     - the release 1.0 floorplan with its die set to that of release-1 (141.048 x 90.720 um); the
+       release 1.0 floorplan, whose start utilization meets the band, with
+       ``plan_start_utilization`` in ``signoff/pending``
+     - ``FAIL frozen_outline: die 141.048 x 90.720 um, core 138.186 x 84.780 um (frozen: 142.506 x
+       89.100, 138.186 x 84.780)``; ``FAIL start_utilization: 51.99% ... but signoff/pending still
+       lists plan_start_utilization``, exit 1 on both
    * - grade script, kit Liberty
      - a kit folder with one compressed SS file cut to its first 5,000 bytes; the same file replaced
        by one line of text; the macro's Liberty cut to 3,000 bytes

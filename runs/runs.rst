@@ -171,3 +171,43 @@ Liberty and are estimates.
      - 10,769 cells and 983.4 um2 over synthesis: rebuffers 62.1%, hold buffers 19.7%, clock tree
        8.3%
      - cells-1.0.rst
+   * - syn-5, equal register bits removed
+     - b440333
+     - synthesis
+     - -29.1 (estimate, before repair)
+     - -63.9
+     - n/a
+     - n/a
+     - n/a
+     - 24,100 cells, 4,904 flip-flops, 3,782.2 um2 at scan size
+     - equal-registers.rst
+   * - flow-5 to flow-11, recovery trials
+     - c45472d's scripts in steps, 1.0 netlist, 4 threads
+     - ECO
+     - +15.0 to +41.7
+     - 0
+     - +5.1 to +11.3
+     - n/a
+     - 0 router markers
+     - 4,789 to 4,499 um2 of cells
+     - recovery-1.1.rst
+   * - flow-12
+     - c45472d, 1.1 netlist (syn-5)
+     - ECO
+     - +21.2
+     - 0
+     - +5.4 at FF (flow's own report)
+     - n/a
+     - 0 router markers
+     - 4,298.4 um2 of cells, 57 pins over the slew limit
+     - recovery-1.1.rst
+   * - flow-13
+     - a3b3d98
+     - ECO
+     - +21.1
+     - 0
+     - +5.4 at FF (flow's own report)
+     - n/a
+     - 0 router markers
+     - 4,298.4 um2 of cells, 28,998 cells
+     - recovery-1.1.rst
