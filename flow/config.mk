@@ -64,21 +64,22 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 
 # TIMING MARGINS
 # Setup repair keeps 22 ps in hand, so that the extracted layout keeps the
-# 20 ps that release 1.0 shipped with. Hold is repaired to 5 ps after the
+# 20 ps that release 1.0 shipped with. Hold is repaired to 7 ps after the
 # tree and again on the routed layout (HOLD_REPAIR_MARGIN, cts_post.tcl and
-# eco.tcl). Global routing repairs only what misses hold, since its estimate
-# of the wires is not the one that counts.
+# eco.tcl), since sign-off read 2 ps less at FF than the ECO's extraction
+# (signoff-4: +3.4 ps against +5.4). Global routing repairs only what misses
+# hold, since its estimate of the wires is not the one that counts.
 export SETUP_SLACK_MARGIN = 22
 export HOLD_SLACK_MARGIN = -1
-export HOLD_REPAIR_MARGIN = 5
+export HOLD_REPAIR_MARGIN = 7
 
 # RECOVERY
 # After the tree, repair buffers and drive that no path needs come out while
-# every pin on the nets concerned stays at or under RECOVERY_SLEW, 8 ps inside
+# every pin on the nets concerned stays at or under RECOVERY_SLEW, 6 ps inside
 # the 80 ps limit as estimated on the placement. The ECO takes LVT cells back
 # to RVT where setup keeps SETUP_SLACK_MARGIN and the output transition stays
 # under VT_RECOVERY_SLEW on the extracted wires.
-export RECOVERY_SLEW = 72
+export RECOVERY_SLEW = 74
 export VT_RECOVERY_SLEW = 76
 
 # ROUTING

@@ -211,3 +211,23 @@ Liberty and are estimates.
      - 0 router markers
      - 4,298.4 um2 of cells, 28,998 cells
      - recovery-1.1.rst
+   * - signoff-4
+     - 456245a, layout of flow-13
+     - ``make signoff`` with ``--record``
+     - +27.3
+     - 0
+     - +3.4 (FF)
+     - n/a
+     - 0 deck markers
+     - 4,298.4 um2 of cells; goals power and hold missed
+     - signoff-4.rst
+   * - signoff-5
+     - flow of the commit that records it, hold margin 7 ps, recovery bound 74 ps
+     - ``make signoff`` with ``--record``, whole layout again
+     - +26.6
+     - 0
+     - +6.2 (FF)
+     - n/a
+     - 0 deck markers
+     - 4,290.5 um2 of cells, 28,865 cells; power goal missed by 0.010 mW
+     - signoff-5.rst
