@@ -29,7 +29,7 @@ repair_timing_helper -setup
 source $::env(FLOW_DIR)/buffer_recovery.tcl
 recover_buffers $::env(SETUP_SLACK_MARGIN) $::env(HOLD_REPAIR_MARGIN) $::env(RECOVERY_SLEW)
 source $::env(FLOW_DIR)/size_recovery.tcl
-recover_sizes $::env(SETUP_SLACK_MARGIN) $::env(RECOVERY_SLEW)
+recover_sizes $::env(SETUP_SLACK_MARGIN) $::env(HOLD_REPAIR_MARGIN) $::env(RECOVERY_SLEW)
 source $::env(FLOW_DIR)/hold_repair.tcl
 repair_hold {*}$::env(CTS_HOLD_ARGS)
 detailed_placement

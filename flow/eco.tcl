@@ -4,52 +4,13 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
 # CONSTRAINTS AND PARASITICS
-# The constraints are read again over the extracted wires, so that the port
-# budgets count from the routed clock arrival. A load set after read_spef is
-# timed wrongly until the SPEF is read again, hence the second read.
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(FLOW_DIR)/eco_timing.tcl
 read_parasitics $results/6_final.spef
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 read_parasitics $results/6_final.spef
 
-# REPORT BY CORNER
-# The timer checks no limits on a net under case analysis, which leaves out
-# the scan_en tree in both modes. Sign-off holds it to the slew limit, so the
-# limits are counted with the case analysis lifted.
 file delete $::env(REPORTS_DIR)/7_eco.rpt
-proc report_corners {title} {
-  set stream [open $::env(REPORTS_DIR)/7_eco.rpt a]
-  puts $stream $title
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    set slacks [list \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    unset_case_analysis [get_ports scan_en]
-    set violations {}
-    set details ""
-    foreach check {max_slew max_capacitance max_fanout} {
-      sta::redirect_string_begin
-      report_check_types -$check -violators -scenes $corner
-      set text [sta::redirect_string_end]
-      lappend violations [regexp -all {VIOLATED} $text]
-      append details $text
-    }
-    set_case_analysis 0 [get_ports scan_en]
-    set line "  %-5s setup %7.1f ps, tns %8.1f ps, hold %6.1f ps, tns %8.1f ps,"
-    append line " slew %d, cap %d, fanout %d"
-    puts $stream [format $line $corner {*}$slacks {*}$violations]
-    puts -nonewline $stream $details
-  }
-  close $stream
-}
 report_corners "Before the ECO"
 
 # SNAPSHOT
@@ -165,20 +126,10 @@ global_connect
 check_placement
 
 # RESULTS
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $results/7_eco.odb
-write_def $results/7_eco.def
-write_verilog -remove_cells [find_physical_only_masters] $results/7_eco.v
-write_sdc -no_timestamp $results/7_eco.sdc
-
-# TIMING AFTER THE ECO
+# The routed database is written ahead of extraction, which drops the
+# router's patches. The slew session (eco_slew.tcl) reads it with these
+# parasitics and writes the ECO's results.
+write_db $results/7_eco_routed.odb
+write_sdc -no_timestamp $results/7_eco_routed.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/7_eco.spef
-read_parasitics $results/7_eco.spef
-source $::env(FUNC_SDC_FILE)
-read_parasitics $results/7_eco.spef
-report_corners "After the ECO"
-
-# CLOCK LAYERS
-source $::env(FLOW_DIR)/clock_report.tcl

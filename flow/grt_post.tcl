@@ -7,7 +7,7 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/buffer_recovery.tcl
 recover_buffers $::env(SETUP_SLACK_MARGIN) $::env(HOLD_REPAIR_MARGIN) $::env(RECOVERY_SLEW)
 source $::env(FLOW_DIR)/size_recovery.tcl
-recover_sizes $::env(SETUP_SLACK_MARGIN) $::env(RECOVERY_SLEW)
+recover_sizes $::env(SETUP_SLACK_MARGIN) $::env(HOLD_REPAIR_MARGIN) $::env(RECOVERY_SLEW)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recovery.rpt
 estimate_parasitics -global_routing

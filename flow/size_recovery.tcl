@@ -4,7 +4,15 @@
 # smaller drive of its function and threshold voltage, for as long as its
 # outputs keep the setup margin and the slew limit (slews_within, in
 # buffer_recovery.tcl).
-proc recover_sizes {setup_margin slew_limit} {
+#
+# Flip-flops are sized too. Setup repair takes about a third of them from x1
+# to x2 or x4, and an SDFHx4 draws nearly twice the internal power of an
+# SDFHx1 on every clock edge. A flip-flop's setup and hold times and its load
+# on the clock leaf change with its drive, so a smaller flip-flop must also
+# keep the setup margin at its data pins and the hold margin at all its pins,
+# and the design's worst setup and hold slack may not fall below the margins
+# or below what they were.
+proc recover_sizes {setup_margin hold_margin slew_limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set pattern {^(.+)x([0-9]+)(f?)_ASAP7_75t_([RLS])$}
@@ -21,6 +29,9 @@ proc recover_sizes {setup_margin slew_limit} {
 
   set area_saved 0.0
   set smaller 0
+  set flops_smaller 0
+  set worst_setup [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $setup_margin)}]
+  set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $hold_margin)}]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -31,20 +42,31 @@ proc recover_sizes {setup_margin slew_limit} {
       continue
     }
     set outputs {}
+    set data {}
     set clocked 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set clocked 1
+      if {$net eq "NULL"} {
+        continue
       }
-      if {$net ne "NULL" && [$iterm isOutputSignal]} {
-        lappend outputs [get_pins "$name/[[$iterm getMTerm] getName]"]
+      set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+      if {[$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $pin
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI}} {
+        lappend data $pin
       }
     }
-    if {$clocked || [llength $outputs] == 0} {
+    set flop [regexp {^SDFH$} $base]
+    if {($clocked && !$flop) || [llength $outputs] == 0} {
       continue
     }
-    set floor [tcl::mathfunc::min $setup_margin {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {!$flop} {
+      set data {}
+    }
+    set floor [tcl::mathfunc::min $setup_margin {*}[lmap pin [concat $outputs $data] {get_property $pin slack_max}]]
+    set hold_floor [tcl::mathfunc::min $hold_margin {*}[lmap pin [concat $outputs $data] {get_property $pin slack_min}]]
     foreach next [lsort -integer -decreasing [lsort -unique [dict get $sizes "$base $suffix $vt"]]] {
       if {$next >= $size} {
         continue
@@ -61,14 +83,27 @@ proc recover_sizes {setup_margin slew_limit} {
           set good 0
         }
       }
+      if {$flop && $good} {
+        foreach pin [concat $outputs $data] {
+          if {[get_property $pin slack_max] < $floor || [get_property $pin slack_min] < $hold_floor} {
+            set good 0
+          }
+        }
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $worst_setup
+            || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $worst_hold} {
+          set good 0
+        }
+      }
       if {!$good} {
         replace_cell $inst [$current getName]
         break
       }
       set area_saved [expr {$area_saved + double([$current getWidth] - [$candidate getWidth]) * [$current getHeight] / $dbu / $dbu}]
       incr smaller
+      incr flops_smaller $flop
       set size $next
     }
   }
-  puts [format "Size recovery: %d steps to a smaller drive, %.1f um2" $smaller $area_saved]
+  puts [format "Size recovery: %d steps to a smaller drive, %d of them on flip-flops, %.1f um2" \
+    $smaller $flops_smaller $area_saved]
 }
