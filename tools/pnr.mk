@@ -185,11 +185,17 @@ PNR_LOGS := $(PNR_DIR)/logs/asap7/tile_router/base
 PNR_GDS := $(PNR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PNR_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl \
+# The second session checks slew on the extracted wires of the routed ECO
+# and writes the results (flow/eco_slew.tcl).
+$(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl \
+    $(PNR_FLOW)/eco_slew.tcl $(PNR_FLOW)/hold_repair.tcl \
     $(PNR_FLOW)/vt_recovery.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/config.mk $(PNR_FLOW)/fastroute.tcl \
     $(PNR_FLOW)/clock_report.tcl $(PNR_GLOBAL_ROUTE_HOOK)
 	$(PNR_MAKE) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=7_eco REPORTS_DIR=$(PNR_ECO_REPORTS) ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
+	$(PNR_MAKE) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_FLOW)/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_slew REPORTS_DIR=$(PNR_ECO_REPORTS)
+	@grep '^ECO slew' $(PNR_LOGS)/7_eco_slew.log
 	@sed -n '/^Before/,$$p' $(PNR_ECO_REPORTS)/7_eco.rpt | grep -E '^(Before|After|  (slow|fast))'
 
 # The GDS is merged as the flow merges its own, from a DEF in the results
