@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``tile_router`` is commit 44afeca (tag ``v1.0``). It was built from a clean clone of
-that commit into an empty build folder, with nothing passed on the command line, on the 15-core
-machine of this project. Three steps ran in order on the one build:
+Release 1.0 of ``tile_router`` is commit 44afeca on main. Releases are named by commit; no tag
+is in the repository. It was built from a clean clone of that commit into an empty build folder,
+with nothing passed on the command line, on the 15-core machine of this project. Three steps ran in order on the one build:
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,7 @@ Liberty and are estimates.
      - skew 67.8 ps, insertion 273.9 ps
      - signoff-3.rst
    * - release-1.0
-     - 44afeca (tag ``v1.0``)
+     - 44afeca
      - ``make signoff`` from a clean checkout, ``--release`` on the same build, ``make handoff``
        and ``make model-check``
      - +32.9
