@@ -120,6 +120,82 @@ if {![design_is_routed]} {
   error "ECO: nets are left unrouted"
 }
 
+# CLOCK WIRES NEAR THEIR PINS
+# The router may change tracks on the signal layers a micron or more before a
+# clock gate or buffer pin, where the specification allows clock nets above
+# the leaf level off the clock layers only for pin access. The project's
+# clock layer check counts a shape as pin access within 1.0 um of a pin's
+# box. Each cell whose pin lies nearest to a shape beyond that moves by a
+# row, up or down, and its nets are routed again, for at most three rounds.
+source $::env(FLOW_DIR)/clock_access.tcl
+proc move_by_rows {inst rows} {
+  set block [ord::get_db_block]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [$inst getLocation] x y
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  $inst setLocation $x [expr {$y + $rows * $height}]
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  return [expr {[$inst getLocation] ne [list $x $y]}]
+}
+set offsets {1 -1 2}
+for {set round 0} {$round <= [llength $offsets]} {incr round} {
+  set misses [clock_access_misses 1.0]
+  if {[llength $misses] == 0} {
+    break
+  }
+  if {$round == [llength $offsets]} {
+    error "ECO: clock wires off the clock layers beyond pin access after $round rounds: $misses"
+  }
+  global_route -start_incremental
+  set nets {}
+  foreach miss $misses {
+    lassign $miss net_name inst_name distance
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO: the clock wire of $net_name leaves the clock layers $distance um from a port"
+    }
+    # The round's offset first, then the others, since the placer may put the
+    # cell back where it was when the row is full
+    set moved ""
+    foreach rows [concat [lrange $offsets $round end] [lrange $offsets 0 [expr {$round - 1}]]] {
+      if {[move_by_rows $inst $rows]} {
+        set moved $rows
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "ECO: $inst_name could not be moved for the clock wire of $net_name"
+    }
+    puts [format "ECO clock access: %s %.2f um from the pin of %s, which moves by %d rows" \
+      $net_name $distance $inst_name $moved]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "ECO: nets are left unrouted"
+  }
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
