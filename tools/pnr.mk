@@ -188,7 +188,7 @@ PNR_GDS := $(PNR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 # The second session checks slew on the extracted wires of the routed ECO
 # and writes the results (flow/eco_slew.tcl).
 $(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl \
-    $(PNR_FLOW)/eco_slew.tcl $(PNR_FLOW)/hold_repair.tcl \
+    $(PNR_FLOW)/eco_slew.tcl $(PNR_FLOW)/clock_access.tcl $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/hold_repair.tcl \
     $(PNR_FLOW)/vt_recovery.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/config.mk $(PNR_FLOW)/fastroute.tcl \
     $(PNR_FLOW)/clock_report.tcl $(PNR_GLOBAL_ROUTE_HOOK)
 	$(PNR_MAKE) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_FLOW)/eco.tcl \
