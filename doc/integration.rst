@@ -3,9 +3,11 @@ Tile router integration notes
 
 The router is handed to chip integration as a hard block. ``make handoff`` writes its views from the
 signed-off layout after the ECO stage into ``build/handoff``, and the small views are committed
-under ``handoff/``. Every figure below names the run that gave it: release-1.0 is the release run
-(run record *Release 1.0*), model-2 its timing model check of the functional models, and model-3 the
-check of the models of both modes on the same layout (both in the run record *Timing model check*).
+under ``handoff/``. Every figure below names the run that gave it. The figures are those of the
+release 1.1 layout: signoff-6 is the sign-off run that made it (run record *Sign-off run 6*), and
+model-4 the timing model check of both modes on it (run record *Timing model check*). The release
+run of 1.1 rebuilt that layout file for file (run record *Release 1.1*). Release 1.0 (commit
+44afeca) had the same outline, pins and grid, and its figures are in the run record *Release 1.0*.
 
 Hand-off files
 --------------
@@ -107,8 +109,8 @@ chip routes no signal across it.
 
 On the west and east edges the pins of each group run south to north in the order given, and die 0
 is northmost. On the south edge ``clk`` is at x 71.244 um, between ``rst_n`` and ``scan_en``, and
-the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost (release-1.0, from
-the abstract and the pin map).
+the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost (signoff-6, from
+the abstract and the pin map, which are those of release 1.0).
 
 Supplies
 --------
@@ -116,7 +118,7 @@ Supplies
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of vertical M9 straps 0.408 um
 wide that span the core, 25 for ``VDD`` and 26 for ``VSS``. Straps of one net are 5.4 um apart and
 the two nets alternate, 2.7 um apart. The chip's grid must reach every strap of both nets, because
-the block's grid was judged for static drop with all of them fed (release-1.0, 1.02% drop on VDD).
+the block's grid was judged for static drop with all of them fed (signoff-6, 1.02% drop on VDD).
 The drops of the block's grid and of the chip's add, so the chip's grid must keep its share within
 the remaining part of the 2.5% limit.
 
@@ -134,14 +136,14 @@ block.
      - Value
      - Run
    * - insertion delay, ``clk`` to the latest sink
-     - 273.9 ps
-     - release-1.0, ``make clock-tree``
-   * - skew over every register and macro clock pin (5,007 sinks, no CRPR)
-     - 67.8 ps
-     - release-1.0, ``make clock-tree``
+     - 225.5 ps
+     - signoff-6, ``make clock-tree``
+   * - skew over every register and macro clock pin (4,920 sinks, no CRPR)
+     - 64.8 ps
+     - signoff-6, ``make clock-tree``
    * - clock nets above the leaf level, all on M6 and M7 but for pin access
-     - 153
-     - release-1.0, clock-layer report
+     - 116
+     - signoff-6, clock-layer report
 
 The timing models carry the insertion delay in their arcs, counted from the ``clk`` pin. The
 clock-layer report also lists, net by net, the wire that leaves M6 and M7 to reach the pins.
@@ -156,8 +158,10 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers. The hand-off constraints express
-this as a reference pin, the clock pin of ``walker.w1_sums[294]$_DFF_P_``, whose clock arrives at
-238.0 ps late and 192.3 ps early at SS, and 135.0 and 110.0 ps at FF (model-2).
+this as a reference pin, the clock pin of ``queue[2].die_queue.third_record[96]$_DFF_P_``, whose
+clock arrives at 197.3 ps late and 160.2 ps early at SS, and 118.4 and 97.3 ps at FF (model-4). In
+release 1.0 it was ``walker.w1_sums[294]$_DFF_P_``; the constraints choose the register nearest to
+the mean arrival, so the pin moves with the tree.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +190,11 @@ this as a reference pin, the clock pin of ``walker.w1_sums[294]$_DFF_P_``, whose
 
 Minimum delays are 0, and every port is registered inside the block. The constraints assume a
 ``BUFx4`` driving each input and 5 fF on each output. At these budgets the block alone has its worst
-port setup slack at ``die2_ready`` (+48.2 ps at SS) and its worst port hold slack at
-``setup_data[178]`` (+10.0 ps at FF), from the flat analysis of model-2.
+port setup slack at ``die3_ready`` (+33.7 ps at SS) and its worst port hold slack at
+``setup_data[215]`` (+3.5 ps at FF), from the flat analysis of model-4. The hold figure is below the
++10.0 ps of release 1.0. Sign-off's worst hold at FF, +6.8 ps, is taken under its own port budgets,
+not under the hand-off constraints, so the two figures do not compare directly. A top whose
+``setup_data`` arrives close to the 0 ps minimum at FF should time those inputs flat.
 
 Timing models
 -------------
@@ -239,7 +246,7 @@ the models must allow for these points:
   the clock pin's pulse width and early clock tree delay, by less than 1.2 ps.
 
 Against flat timing of the routed block under the same constraints, every port of every model agrees
-within 0.77 ps (model-3):
+within 0.38 ps (model-4):
 
 .. list-table::
    :header-rows: 1
@@ -250,20 +257,20 @@ within 0.77 ps (model-3):
      - Worst hold difference
    * - functional, SS
      - 1,482
-     - -0.77 ps (``die1_data[59]``)
-     - -0.12 ps (``die0_data[85]``)
+     - -0.37 ps (``die2_data[93]``)
+     - -0.23 ps (``die2_valid``)
    * - functional, FF
      - 1,482
-     - -0.26 ps (``die1_data[59]``)
-     - -0.18 ps (``die3_data[89]``)
+     - -0.29 ps (``die3_data[107]``)
+     - -0.18 ps (``die1_data[61]``)
    * - shift, SS
      - 1,514
-     - -0.77 ps (``die1_data[59]``)
-     - -0.29 ps (``scan_out[9]``)
+     - -0.37 ps (``die2_data[93]``)
+     - -0.38 ps (``scan_out[11]``)
    * - shift, FF
      - 1,514
-     - -0.27 ps (``scan_out[11]``)
-     - -0.18 ps (``die3_data[89]``)
+     - -0.29 ps (``die3_data[107]``)
+     - -0.18 ps (``die1_data[61]``)
 
 A difference is the model's slack minus the flat slack. The shift models have 32 checks more than
 the functional ones, the setup and hold checks of the 16 ``scan_out`` bits.
@@ -280,10 +287,11 @@ enable, in both modes, and the shift models carry that arc as well.
 Scan
 ----
 
-There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by location west to
-east. Chain 0 has 311 flip-flops and chains 1 to 15 have 312, 4,991 in all (release-1.0, ``make
-scan-shift``, which shifted every chain at 10 ns without a mismatch). Every SDFH flip-flop inverts,
-so chain 0, of odd length, inverts its stream. ``scan_en`` is also the test enable of the clock
+There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. They are stitched after the
+clock tree, leaf by leaf, with the leaves taken west to east, so that each link joins flip-flops on
+the same or a nearby leaf. The even chains have 306 flip-flops and the odd ones 307, 4,904 in all
+(signoff-6, ``make scan-shift``, which shifted every chain at 10 ns without a mismatch). Every
+SDFH flip-flop inverts, so the odd chains, of odd length, invert their streams. ``scan_en`` is also the test enable of the clock
 gates. Each ``scan_out`` bit is ANDed with ``scan_en``, so it is 0 in functional mode. Capture at
 speed is not part of this block's sign-off.
 
@@ -291,7 +299,7 @@ In shift the chip times the chains with the shift models and the shift constrain
 10 ns on ``clk`` and ``scan_en`` held at 1. The budgets of ``scan_in`` and ``scan_out`` are 4 ns
 each, counted from the same reference pin as in functional mode, and the functional ports keep
 their functional budgets against ``scan_clk``. At these budgets the block alone has the following
-worst port slacks in shift, from the flat analysis of model-3:
+worst port slacks in shift, from the flat analysis of model-4:
 
 .. list-table::
    :header-rows: 1
@@ -301,17 +309,17 @@ worst port slacks in shift, from the flat analysis of model-3:
      - Hold at SS
      - Hold at FF
    * - ``scan_in``
-     - +5,718.4 ps (``scan_in[14]``)
-     - +43.0 ps (``scan_in[10]``)
-     - +12.1 ps (``scan_in[2]``)
+     - +5,766.3 ps (``scan_in[1]``)
+     - +26.5 ps (``scan_in[9]``)
+     - +6.7 ps (``scan_in[3]``)
    * - ``scan_out``
-     - +5,729.5 ps (``scan_out[10]``)
-     - +111.7 ps (``scan_out[15]``)
-     - +51.9 ps (``scan_out[15]``)
+     - +5,721.3 ps (``scan_out[7]``)
+     - +134.8 ps (``scan_out[15]``)
+     - +58.2 ps (``scan_out[15]``)
    * - every port
-     - +5,718.4 ps (``scan_in[14]``)
-     - +33.0 ps (``die2_ready``)
-     - +10.0 ps (``setup_data[178]``)
+     - +5,721.3 ps (``scan_out[7]``)
+     - +24.6 ps (``die1_ready``)
+     - +3.5 ps (``setup_data[215]``)
 
 Queue macros
 ------------
@@ -319,7 +327,8 @@ Queue macros
 The eight ``fakeregfile_128x64`` macros (``queue[0..3].die_queue.low_half.macro`` and
 ``high_half.macro``) are placed in two rows, y 2.160 to 35.760 um and 53.328 to 86.928 um. The north
 row stands 0.012 um below the core edge, so that its M4 pins lie on track. The kit has no layout for
-them, so the GDS holds them as eight instances of an empty cell of that name (release-1.0). The
+them, so the GDS holds them as eight instances of an empty cell of that name (signoff-6, as in
+release 1.0). The
 chip's DRC and LVS must treat that cell as a black box.
 
 Estimates
@@ -331,8 +340,8 @@ and are estimates:
 - every timing figure through a macro, which the grade covers with a 1.144 late and 0.90 early
   derate,
 - the clock arrival at the 16 macro clock pins, and so the insertion delay, whose latest sink is a
-  macro's ``rclk`` pin (273.9 ps, release-1.0),
+  macro's ``wclk`` pin (225.5 ps, signoff-6),
 - the power of the macros, counted at the 3 mW of the specification each.
 
 No port arc of the timing models passes through a macro: the worst path of every port starts or ends
-at a flip-flop (model-2).
+at a flip-flop (model-4).

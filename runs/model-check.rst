@@ -32,6 +32,10 @@ They found and fixed the model faults below. model-2 is the check of the 1.6:1 l
   a copy of the release build (40 s on 4 threads) rewrote every view, and all but the manifest and
   the two new shift models are equal byte for byte to those of release-1.0. ``make model-check`` then
   took 3.3 minutes on 4 threads for the four verdicts. The layout was not redone.
+- model-4: the check of the release 1.1 layout (signoff-6), on the views that ``make signoff`` wrote
+  into ``build/handoff`` on the working build at b2ab986. The four verdicts passed: functional at SS
+  within 0.37 ps on setup and 0.23 ps on hold, at FF 0.29 and 0.18 ps; shift at SS 0.37 and 0.38
+  ps (``scan_out[11]``), at FF 0.29 and 0.18 ps. ``doc/integration.rst`` gives the ports.
 
 Cause and fix
 -------------

@@ -231,3 +231,23 @@ Liberty and are estimates.
      - 0 deck markers
      - 4,290.5 um2 of cells, 28,865 cells; power goal missed by 0.010 mW
      - signoff-5.rst
+   * - flow-15 (experiment f1), flip-flops in the size recovery
+     - 3f33f5a
+     - ECO, then the sign-off command's power, electrical and slack groups
+     - +26.0
+     - 0
+     - +6.8 (FF)
+     - n/a
+     - n/a
+     - 4,258.9 um2 of cells; 4.887 mW; one pin at 84 ps over the slew limit
+     - recovery-1.1.rst
+   * - signoff-6
+     - b2ab986, layout of flow-15 with the ECO's slew session and clock access repair
+     - ``make signoff`` with ``--record``, whole layout again
+     - +26.8
+     - 0
+     - +6.8 (FF)
+     - n/a
+     - 0 deck markers
+     - 4,258.9 um2 of cells, 28,999 cells, 4.887 mW; every goal met, views then rewritten
+     - signoff-6.rst
