@@ -251,3 +251,24 @@ Liberty and are estimates.
      - 0 deck markers
      - 4,258.9 um2 of cells, 28,999 cells, 4.887 mW; every goal met, views then rewritten
      - signoff-6.rst
+   * - model-4
+     - b2ab986, layout of signoff-6
+     - ``make model-check``, both modes at SS and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four verdicts PASS, within 0.38 ps
+     - model-check.rst
+   * - release-1.1
+     - 49b0443
+     - ``make signoff`` from a clean checkout, ``--release`` on the same build, ``make handoff``
+       and ``make model-check``
+     - +26.8
+     - 0
+     - +6.8 (FF)
+     - n/a
+     - 0 deck markers
+     - layout equal to signoff-6, file for file; SIGNOFF PASS
+     - release-1.1.rst
