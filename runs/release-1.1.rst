@@ -46,6 +46,12 @@ bands. The layout files of the release build (``7_eco.def``, ``.v``, ``.spef``, 
 to those of signoff-6 (``cmp``), so the figures of signoff-6 and model-4 are those of release 1.1.
 In the hand-off folder, ``sha256sum -c`` on the manifest passed for all 13 files.
 
+After the four steps, ``signoff run signoff/tile_router.toml --record --out`` to a folder of its
+own ran on the same build (8.9 min) and ended ``SIGNOFF PASS tile_router: 29 passed; not
+applicable: frozen, antenna, levels, faults, record``. It wrote ``runs/signoff.csv`` in the clean
+clone, and ``git status`` there showed the file unchanged, so the committed figures are those that
+a passing run of the release writes.
+
 The plan check printed one open item, ``start_utilization`` (51.46% against 52% within 0.5 point),
 listed in ``signoff/pending`` as ``plan_start_utilization``; it is the project's own item and no
 check of the sign-off command. All 1.1 goals are met, so no goal stands in ``signoff/pending``.
