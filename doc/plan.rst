@@ -232,6 +232,139 @@ width. M8 carries only the via stacks. An M8 strap runs along the rails, so it c
 nets, and the grid builder then rejects the rails between the straps as unconnected. Signals route on
 M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+A change of function after tape-out is made in the metal layers alone, with gates that already stand
+in the base layers. From release 1.2 the layout holds spare cells for it, in groups spread over every
+row: the west band of input and edge setup, the walker and comparator array, the die split along the
+centre line, the writer and read channels between the macros, the east strip of output buffers, and
+the clock, reset and configuration logic along the south edge.
+
+Kinds. Each group holds these cells, all RVT, which leaks least; a patch cannot change a cell's
+threshold voltage, since that is a base-layer change. Each is the smallest drive that meets the
+80 ps limit over the group's reach (below): x1 for the gates and the flip-flop, x2 for the buffer.
+The kit's xp drives are barred by the platform and reach the limit at 3.3 fF or less (NAND2xp5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Reason
+   * - ``inv``
+     - INVx1
+     - 2
+     - the most frequent patch, a polarity fix; the second inverts the select of the multiplexer
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 1 each
+     - any two-input function with the inverters: a qualified enable, an extra term, a mask
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, such as a set or clear merged into a condition
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - a compare, a parity bit or an inversion under control
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a two-input multiplexer, A1 A2 + B1 B2 with the select on B2 and its inverse on A2; the kit
+       has no multiplexer cell
+   * - ``buf``
+     - BUFx2
+     - 1
+     - carries a patch wire beyond an x1 gate's reach: it drives 10.5 fF within 80 ps at SS, 55 um
+       of wire with one 1 fF load, across the area of one group into the next, whose buffer can
+       take it on
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - a register bit (a pipeline stage, a flag), as a scan flip-flop of the chains
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - holds every input of the group's spares low
+
+A group is 88 sites (4.75 um) of cells in two rows, 2.48 um wide, 1.28 um2 with its tie cell.
+
+Reach. From the kit's SS RVT tables, with a 40 ps input transition, the x1 outputs of the spares reach
+80 ps at 4.45 fF (SDFHx1) to 5.2 fF (INVx1); we take 4.0 fF. One x1 input of 1.0 fF (they
+range from 0.35 to 1.4 fF) leaves 3.0 fF for wire, 17.3 um at the flow's 0.173 fF/um for signal
+wires. We allow 16 um of Manhattan distance, centre to centre, and keep the rest for the pin
+escapes: every standard cell has a spare of each kind within 16 um (``SPARE_REACH``), so that a
+spare drives a patch to it, or takes a patch from a cell beside it, without a new buffer.
+
+Places. A group's cells lie within 1.3 um of its centre, so a group centre serves the row area
+within 14.7 um. Diamonds of that radius tile the plane when their centres form a square lattice
+turned by 45 degrees, rows one radius apart and centres two radii apart along a row, every other row
+offset by one radius. ``flow/spare_cells.tcl`` finds the rows and the cells already placed by query
+(taps, the macros' mask ties), takes for each lattice point the nearest free place for a group, and
+covers the row area that this leaves uncovered, at the core edges and in the channels, greedily:
+the uncovered point that fewest places reach comes first, and of those places the one that covers
+most of what is left. Groups that only cover what others cover too come out. The lattice is tried at
+nine offsets of a third of a radius, and the cover with fewest groups is kept. On the frozen
+floorplan that is 45 groups: 25 in the west band, 6 along the centre line, 8 in the two channels
+and 6 in the east strip. They stand only on rows, so none is in a macro halo.
+
+Area. 45 groups hold 450 spare cells and 45 tie cells, 57.7 um2, 1.35% of release 1.1's
+standard-cell area (4,258.9 um2).
+
+Stage. The groups go in at the start of global placement, before the placement that stitches the
+first chains (``PRE_GLOBAL_PLACE_SKIP_IO_TCL``), so that both global placements and every
+legalisation take them as fixed, and the chains take the spare flip-flops in by location. Their
+places are FIRM in the database (FIXED in a DEF).
+
+Connection and marking. One TIELOx1 per group drives the net ``spare_xXXX_yYY_low``, which holds
+every input of the group's gates and the flip-flop's D. Gate outputs are open. The spare cells, the
+tie cells and the tie nets are dont_touch, which the router's repairs and removals respect, and our
+own scripts pass over dont_touch cells by an explicit rule: the buffer, size and Vt recovery, and the
+removal of unloaded buffers, inverters and delay cells in ``flow/scan_restitch.tcl``. The buffer
+recovery also leaves in place a buffer that drives a dont_touch cell, since taking it out would
+change that cell's connection.
+
+Spare flip-flops. They are clocked by the tree and stitched into the chains, for two reasons:
+
+- Test. A flip-flop that a metal-only change brings into use is already in a chain: the change
+  touches only its D and adds loads to its QN, so its cone is covered by scan test at once, and the
+  chains, their lengths and the shift test stay as they are. A spare outside the chains would become
+  an unscanned register in an automotive part, or a change of the scan order in metal.
+- Skew. Its clock pin is already a sink of a leaf, timed and routed with the tree and within the
+  skew of the project's clock check. A clock wire brought to it by a metal change would load a leaf
+  after sign-off.
+
+The third consideration, clock power, decides which clock. On the ungated clock, in the first
+layout with spares, the spare flip-flops drew the ungated tree into regions where no other register
+uses it: 49 more leaves than release 1.1 and 88 uW more clock power on the workload, which took the
+standard-cell power to 5.021 mW, over the 4.98 mW goal (run record of release 1.2). So the spare
+flip-flops leave the clock net while the tree is built (``flow/cts_pre.tcl``), and each then joins
+the leaf of the register nearest to it (``flow/cts_post.tcl``), whose buffer already reaches that
+place. The tree is not drawn out, and a spare adds one clock pin of 0.45 fF and a short wire to an
+existing leaf. On a gated leaf a spare is clocked while that gate is open, and always in shift,
+since ``scan_en`` opens every gate; its D is tied low, so it changes nothing. A change that uses it
+connects its clock pin to the leaf that its new function needs, one wire in metal, in the same
+region.
+
+A dont_touch cell keeps its connections, so a spare flip-flop takes its mark once the first chains
+are stitched, gives it up while the tree is built and it joins its leaf, and takes it again once the
+chains are stitched leaf by leaf. With the spares, 4,949 flip-flops form 16 chains of 309 or 310.
+
+Names. A group is named by its centre in um, ``spare_xXXX_yYY``, and its cells by kind and number:
+``spare_x045_y25_nand2_0``, ``spare_x045_y25_inv_1``, ``spare_x045_y25_tie``. A later ECO script finds
+the spares of a kind by the pattern ``spare_*_KIND_*`` and the nearest one by the group's name or the
+cell's place.
+
+Check. The plan check (``scripts/check_plan.tcl``, in CI on the global placement and in
+``make signoff`` on the final layout) holds the kinds and counts above in each group, the tie net
+with no other load or driver, the open outputs (a spare flip-flop's QN feeds its chain only), the
+clock of the spare flip-flops (through buffers and clock gates back to ``clk``) and their scan
+enable, the marks (fixed place, and dont_touch from the list
+of dont_touch cells and nets written beside each DEF, ``NAME.keep``), no spare in a halo, and the
+reach: every standard cell on a row, and every um of every row, within 16 um of a spare of each kind.
+
 Repair and recovery
 -------------------
 
@@ -240,14 +373,21 @@ The 80 ps transition limit binds most of the added cells: an x1 gate at SS meets
 clock ask for, and then take out what no path needs:
 
 - Setup repair aims at 22 ps, so that the extracted layout keeps the 20 ps of release 1.0. Hold is
-  repaired to 5 ps with the kit's delay cells, which give about twice the delay of a buffer for
-  their area, after the clock tree on the endpoints that miss and on the routed layout.
+  repaired to 7 ps (``HOLD_REPAIR_MARGIN``) with the kit's delay cells, which give about twice the
+  delay of a buffer for their area, after the clock tree on the endpoints that miss and on the
+  routed layout. The margin is the 5 ps hold goal at FF plus the 2 ps by which sign-off read hold
+  at FF below the ECO's own extraction on the same layout (run signoff-4: +3.4 ps against +5.4).
+  At 7 ps, signoff-5 and signoff-6 read +6.2 and +6.8 ps.
 - The scan enable's setup is timed in shift mode only, where it has 10 ns. Its hold paths stay
   timed in the flow.
 - After setup repair on the clock tree and again on the global routes, each repair buffer comes
-  out, and each cell steps down a drive, while the setup margin, the hold margin and 72 ps of
-  transition (8 ps inside the limit, on estimated wires) hold on the changed net and on the outputs
-  of the cells behind it.
+  out, and each cell steps down a drive, while the setup margin, the hold margin and 74 ps of
+  transition (``RECOVERY_SLEW``) hold on the changed net and on the outputs of the cells behind
+  it. The bound is judged on estimated wires, so it keeps 6 ps inside the 80 ps limit for the
+  routed wires. Release 1.0 kept 8 ps (72 ps); from signoff-5 on the bound is 74 ps, which takes
+  out more buffers, since the ECO repairs the routed layout against the limit itself and its
+  second session gives any driver still over the limit on the extracted wires its LVT twin.
+  signoff-5 and signoff-6 met the limit at every pin.
 - On the routed layout the ECO takes LVT cells back to RVT where setup keeps 22 ps and transitions
   stay within 76 ps. LVT leaks about ten times as much as RVT, and the two share their footprints,
   so no wire changes.

@@ -23,19 +23,31 @@ proc slews_within {driver limit} {
 # setup repair then sizes most drivers up, so that many of those buffers no
 # longer serve. Each repair buffer is taken out in turn and put back unless
 # the driver then keeps the setup margin, the joined net and the stage behind
-# it keep the slew limit, and its loads keep the hold margin.
+# it keep the slew limit, and its loads keep the hold margin. A dont_touch
+# buffer, such as a spare, is never taken out, nor one that drives a
+# dont_touch cell (a spare flip-flop), whose pins may not change nets.
 proc recover_buffers {setup_margin hold_margin slew_limit} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^(load_slew|load|rebuffer|split|wire)[0-9]} $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(load_slew|load|rebuffer|split|wire)[0-9]} $name] || ![string match BUF* [[$inst getMaster] getName]]
+        || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
     set input [[$inst findITerm A] getNet]
     if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "SIGNAL"
         || [llength [$output getBTerms]] > 0 || [llength [$input getBTerms]] > 0} {
+      continue
+    }
+    set fixed_load 0
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set fixed_load 1
+      }
+    }
+    if {$fixed_load} {
       continue
     }
     lappend candidates $name

@@ -54,6 +54,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# SPARE CELLS
+# Groups of spare gates and a spare scan flip-flop go in ahead of the first
+# placement, on a cover of the rows in which every standard cell has a spare
+# of each kind within SPARE_REACH (um, centre to centre, Manhattan): an x1
+# gate drives about 4 fF within the 80 ps limit at SS, which leaves 3 fF for
+# wire beside a 1 fF input, 17 um at the flow's 0.173 fF/um, 16 um with the
+# pin escapes (doc/plan.rst, Floorplan, Spare cells).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_REACH = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 

@@ -1,5 +1,10 @@
 # SCAN CHAINS BY CLOCK LEAF
+# The spare flip-flops join their leaves first, so that the chains take them
+# in with the rest.
+source $::env(FLOW_DIR)/spare_keep.tcl
+attach_spare_clocks
 source $::env(FLOW_DIR)/scan_restitch.tcl
+mark_spare_flops 1
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers, which the

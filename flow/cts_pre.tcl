@@ -1,5 +1,13 @@
 set block [ord::get_db_block]
 
+# SPARE FLIP-FLOPS
+# The spare flip-flops give up their mark and leave the clock net until the
+# tree is built, and then join the leaves of their nearest registers
+# (spare_keep.tcl, cts_post.tcl).
+source $::env(FLOW_DIR)/spare_keep.tcl
+mark_spare_flops 0
+detach_spare_clocks
+
 # MACRO CLOCK BUFFERS
 # The tree builder would put the queue macros on a tree of their own and clock
 # them well ahead of the flip-flops, which costs hold buffers at every macro

@@ -126,12 +126,23 @@ if {![design_is_routed]} {
 # the leaf level off the clock layers only for pin access. The project's
 # clock layer check counts a shape as pin access within 1.0 um of a pin's
 # box. Each cell whose pin lies nearest to a shape beyond that moves by a
-# row, up or down, and its nets are routed again, for at most three rounds.
+# row, up or down, and its nets are routed again. A pin that lies between two
+# via stacks of the M9 straps, which stand 2.7 um apart in columns over every
+# row, keeps the same access in every row, so the last two rounds move the
+# cell by half that spacing along its row, east and then west. The flow stops
+# after five rounds.
 source $::env(FLOW_DIR)/clock_access.tcl
-proc move_by_rows {inst rows} {
+# Each offset counts from the place that the cell had before its first move.
+set ::clock_access_origins [dict create]
+proc move_by {inst offset} {
+  lassign $offset rows dx_um
   set block [ord::get_db_block]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  lassign [$inst getLocation] x y
+  set dx [expr {round($dx_um * [$block getDbUnitsPerMicron])}]
+  if {![dict exists $::clock_access_origins [$inst getName]]} {
+    dict set ::clock_access_origins [$inst getName] [$inst getLocation]
+  }
+  lassign [dict get $::clock_access_origins [$inst getName]] x y
   set locked {}
   foreach other [$block getInsts] {
     if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
@@ -139,14 +150,15 @@ proc move_by_rows {inst rows} {
       lappend locked $other
     }
   }
-  $inst setLocation $x [expr {$y + $rows * $height}]
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $rows * $height}]
   detailed_placement
   foreach other $locked {
     $other setPlacementStatus PLACED
   }
   return [expr {[$inst getLocation] ne [list $x $y]}]
 }
-set offsets {1 -1 2}
+# Rows, and um along the row
+set offsets {{1 0} {-1 0} {2 0} {0 1.35} {0 -1.35}}
 for {set round 0} {$round <= [llength $offsets]} {incr round} {
   set misses [clock_access_misses 1.0]
   if {[llength $misses] == 0} {
@@ -166,17 +178,17 @@ for {set round 0} {$round <= [llength $offsets]} {incr round} {
     # The round's offset first, then the others, since the placer may put the
     # cell back where it was when the row is full
     set moved ""
-    foreach rows [concat [lrange $offsets $round end] [lrange $offsets 0 [expr {$round - 1}]]] {
-      if {[move_by_rows $inst $rows]} {
-        set moved $rows
+    foreach offset [concat [lrange $offsets $round end] [lrange $offsets 0 [expr {$round - 1}]]] {
+      if {[move_by $inst $offset]} {
+        set moved $offset
         break
       }
     }
     if {$moved eq ""} {
       error "ECO: $inst_name could not be moved for the clock wire of $net_name"
     }
-    puts [format "ECO clock access: %s %.2f um from the pin of %s, which moves by %d rows" \
-      $net_name $distance $inst_name $moved]
+    puts [format "ECO clock access: %s %.2f um from the pin of %s, which moves by %d rows and %.2f um" \
+      $net_name $distance $inst_name {*}$moved]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -61,6 +61,8 @@ write_db $results/7_eco.odb
 write_def $results/7_eco.def
 write_verilog -remove_cells [find_physical_only_masters] $results/7_eco.v
 write_sdc -no_timestamp $results/7_eco.sdc
+source $::env(FLOW_DIR)/spare_keep.tcl
+write_keep_list $results/7_eco.keep
 report_corners "After the ECO"
 
 # CLOCK LAYERS

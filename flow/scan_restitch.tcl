@@ -75,7 +75,8 @@ proc leaf_order {members x y} {
 }
 
 # Removes a buffer or inverter that drives nothing any more, and then its
-# driver in turn, so that no repair cell is left on a cut-off branch.
+# driver in turn, so that no repair cell is left on a cut-off branch. A spare
+# cell drives nothing by design and is dont_touch (spare_cells.tcl): it stays.
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 0
@@ -88,7 +89,7 @@ proc remove_unloaded {net} {
       return 0
     }
   }
-  if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+  if {$driver eq "" || [$driver isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
     return 0
   }
   set input [[$driver findITerm A] getNet]

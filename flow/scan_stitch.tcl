@@ -119,5 +119,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [expr {double($length) / [$block getDbUnitsPerMicron]}]]
 }
 global_connect
+
+# The spare flip-flops are in the chains now and take their mark.
+source $::env(FLOW_DIR)/spare_keep.tcl
+mark_spare_flops 1
 puts [format "Scan chains: %d flops in %d chains, %.0f um in all" $flop_count $chain_count \
   [expr {double($total_length) / [$block getDbUnitsPerMicron]}]]

@@ -11,7 +11,7 @@
 # on the clock leaf change with its drive, so a smaller flip-flop must also
 # keep the setup margin at its data pins and the hold margin at all its pins,
 # and the design's worst setup and hold slack may not fall below the margins
-# or below what they were.
+# or below what they were. Spare cells are dont_touch and keep their size.
 proc recover_sizes {setup_margin hold_margin slew_limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -36,7 +36,7 @@ proc recover_sizes {setup_margin hold_margin slew_limit} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [regexp {^(input|output|clkbuf|hold)} $name]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [regexp {^(input|output|clkbuf|hold)} $name]
         || ![regexp $pattern [$master getName] -> base size suffix vt]
         || [regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} {
       continue

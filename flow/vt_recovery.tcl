@@ -4,7 +4,8 @@
 # its RVT twin. On the routed layout each LVT cell whose paths keep the setup
 # margin and whose net, with the stage behind it, keeps the slew limit
 # (slews_within, in buffer_recovery.tcl) goes back to RVT. The twins
-# differ only in their implant layers, so no wire changes.
+# differ only in their implant layers, so no wire changes. Spare cells are
+# dont_touch and stay as they are.
 proc recover_vt {setup_margin slew_limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -15,7 +16,7 @@ proc recover_vt {setup_margin slew_limit} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master getType] ne "CORE" || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin_name]} {
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin_name]} {
       continue
     }
     if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $name]} {

@@ -404,6 +404,325 @@ if {$::env(PLAN_STAGE) eq "start"} {
    chains broken: $broken, flops in no chain $missed, in two $twice, without scan $unscanned"
 }
 
+# SPARE CELLS
+# The plan's groups (doc/plan.rst, Floorplan, Spare cells): each named
+# spare_xXXX_yYY by its centre in um, with one TIELOx1 tie cell and the kinds
+# below, RVT. Every spare input but a flop's clock, scan enable and scan input
+# is on the group's tie net, which nothing else loads; a spare flop is on the
+# tree of clk and on scan_en; no spare output drives anything but a spare
+# flop's chain; every spare and tie cell is fixed in place
+# and dont_touch, and so is the tie net; none stands in a macro halo; and every
+# standard cell has a spare of each kind within SPARE_REACH, centre to centre.
+set spare_kinds [dict create \
+  inv   {INVx1_ASAP7_75t_R 2} \
+  nand2 {NAND2x1_ASAP7_75t_R 1} \
+  nor2  {NOR2x1_ASAP7_75t_R 1} \
+  aoi21 {AOI21x1_ASAP7_75t_R 1} \
+  oai21 {OAI21x1_ASAP7_75t_R 1} \
+  xor2  {XOR2x1_ASAP7_75t_R 1} \
+  ao22  {AO22x1_ASAP7_75t_R 1} \
+  buf   {BUFx2_ASAP7_75t_R 1} \
+  flop  {SDFHx1_ASAP7_75t_R 1}]
+
+# Follows a clock net back through buffers, inverters and clock gates and
+# returns the port at its root, or an empty string.
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {$::env(PLAN_STAGE) eq "start"} {
+  puts "SKIP spare_cells: inserted at global placement, checked at stage layout"
+} else {
+  set reach [expr {round([dict get $settings SPARE_REACH] * $dbu)}]
+  set groups [dict create]
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_x[0-9]{3}_y[0-9]{2})_(.+)$} [$inst getName] -> prefix member]} {
+      continue
+    }
+    dict lappend groups $prefix [list $member $inst]
+  }
+
+  # Keep list beside the DEF
+  set keep_file [file rootname $::env(DEF_FILE)].keep
+  set keep [dict create]
+  if {[file exists $keep_file]} {
+    set stream [open $keep_file]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^(cell|net) (\S+)$} $line -> kind name]} {
+        dict set keep "$kind $name" 1
+      } elseif {$line ne "" && ![string match #* $line]} {
+        lappend faults "unread line in $keep_file: $line"
+      }
+    }
+    close $stream
+  } else {
+    lappend faults "no keep list $keep_file"
+  }
+
+  set kind_counts [dict create]
+  set spare_area 0.0
+  set group_members [dict create]
+  set macro_boxes {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set margin [expr {$halo eq "NULL" ? 2 * $dbu : max([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set in_halo 0
+  set unmarked 0
+  dict for {prefix members} $groups {
+    set low [$block findNet ${prefix}_low]
+    set counts [dict create]
+    set ties 0
+    foreach entry $members {
+      lassign $entry member inst
+      set master [[$inst getMaster] getName]
+      set mbox [$inst getBBox]
+      set spare_area [expr {$spare_area + double([$mbox getDX]) * [$mbox getDY] / $dbu / $dbu}]
+      # Mark and place
+      if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED} || ![dict exists $keep "cell [$inst getName]"]} {
+        incr unmarked
+      }
+      foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$mbox xMax] > $x0 && [$mbox xMin] < $x1 && [$mbox yMax] > $y0 && [$mbox yMin] < $y1} {
+          incr in_halo
+        }
+      }
+      if {$member eq "tie"} {
+        incr ties
+        if {$master ne "TIELOx1_ASAP7_75t_R"} {
+          lappend faults "$prefix: tie cell is $master"
+        }
+        continue
+      }
+      if {![regexp {^([a-z0-9]+)_([0-9]+)$} $member -> kind number] || ![dict exists $spare_kinds $kind]} {
+        lappend faults "[$inst getName]: not a spare kind of the plan"
+        continue
+      }
+      dict incr counts $kind
+      dict incr kind_counts $kind
+      dict lappend group_members $prefix [list $kind {*}[centre_of $inst]]
+      if {$master ne [lindex [dict get $spare_kinds $kind] 0]} {
+        lappend faults "[$inst getName] is $master"
+      }
+      # Inputs and outputs
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$kind eq "flop" && $net eq "NULL"} {
+            lappend faults "[$inst getName]/$pin is in no chain"
+          } elseif {$kind eq "flop"} {
+            # QN feeds the chain only: scan inputs and the scan output gates
+            foreach load [loads_through_buffers $net] {
+              if {[[$load getMTerm] getName] ne "SI"
+                  && ![string match scan_out_gate_* [[$load getInst] getName]]} {
+                lappend faults "[$inst getName]/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+              }
+            }
+          } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            lappend faults "[$inst getName]/$pin drives [$net getName]"
+          }
+          continue
+        }
+        if {$kind eq "flop" && $pin eq "CLK"} {
+          # On the tree of clk, through clock buffers and clock gates
+          if {$net eq "NULL" || [clock_source $net] ne "clk"} {
+            lappend faults "[$inst getName]/CLK is not on the tree of clk"
+          }
+        } elseif {$kind eq "flop" && $pin eq "SE"} {
+          if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
+            lappend faults "[$inst getName]/SE is not on scan_en"
+          }
+        } elseif {$kind eq "flop" && $pin eq "SI"} {
+          if {$net eq "NULL"} {
+            lappend faults "[$inst getName]/SI is open"
+          }
+        } elseif {$net eq "NULL" || $low eq "NULL" || $net ne $low} {
+          lappend faults "[$inst getName]/$pin is not on ${prefix}_low"
+        }
+      }
+    }
+    if {$ties != 1} {
+      lappend faults "$prefix: $ties tie cells"
+    }
+    dict for {kind spec} $spare_kinds {
+      set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      if {$have != [lindex $spec 1]} {
+        lappend faults "$prefix: $have $kind, [lindex $spec 1] wanted"
+      }
+    }
+    # The tie net: driven by the group's tie alone, loaded by the group's spares alone, marked
+    if {$low eq "NULL"} {
+      lappend faults "$prefix: no tie net ${prefix}_low"
+    } else {
+      if {![dict exists $keep "net ${prefix}_low"]} {
+        incr unmarked
+      }
+      if {[llength [$low getBTerms]] > 0} {
+        lappend faults "${prefix}_low reaches a port"
+      }
+      foreach iterm [$low getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![string match ${prefix}_* $name]} {
+          lappend faults "${prefix}_low reaches $name"
+        } elseif {[$iterm isOutputSignal] && $name ne "${prefix}_tie"} {
+          lappend faults "${prefix}_low is driven by $name"
+        }
+      }
+    }
+  }
+
+  # Reach: every other standard cell to the nearest spare of each kind
+  set spread [dict create]
+  set group_centre [dict create]
+  dict for {prefix members} $group_members {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set gx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set gy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    dict set group_centre $prefix [list $gx $gy]
+    dict set spread $prefix [tcl::mathfunc::max {*}[lmap member $members {
+      expr {abs([lindex $member 1] - $gx) + abs([lindex $member 2] - $gy)}}]]
+  }
+  # Nearest spare of each kind to a point; records the farthest over all
+  # points in worst, and returns 1 if a kind is out of reach.
+  proc spare_missed {cx cy} {
+    upvar 1 group_centre group_centre group_members group_members spread spread reach reach \
+      spare_kinds spare_kinds worst worst
+    set nearest [dict create]
+    dict for {prefix centre} $group_centre {
+      lassign $centre gx gy
+      if {abs($gx - $cx) + abs($gy - $cy) > $reach + [dict get $spread $prefix]} {
+        continue
+      }
+      foreach member [dict get $group_members $prefix] {
+        lassign $member kind x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {![dict exists $nearest $kind] || $distance < [dict get $nearest $kind]} {
+          dict set nearest $kind $distance
+        }
+      }
+    }
+    set missed 0
+    dict for {kind spec} $spare_kinds {
+      if {![dict exists $nearest $kind] || [dict get $nearest $kind] > $reach} {
+        set missed 1
+        dict set worst $kind none
+      } elseif {![dict exists $worst $kind] || ([dict get $worst $kind] ne "none"
+                 && [dict get $nearest $kind] > [dict get $worst $kind])} {
+        dict set worst $kind [dict get $nearest $kind]
+      }
+    }
+    return $missed
+  }
+
+  # Every standard cell on a row, and the row area itself every um, so that
+  # a cell that is not yet legal at global placement has a spare in reach
+  # wherever legalisation takes it.
+  set row_boxes [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set worst [dict create]
+  set out_of_reach 0
+  set far_cells {}
+  set judged 0
+  set off_rows 0
+  foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set on_row 0
+    if {[dict exists $row_boxes [$box yMin]]} {
+      foreach segment [dict get $row_boxes [$box yMin]] {
+        if {[$box xMin] >= [lindex $segment 0] && [$box xMax] <= [lindex $segment 1]} {
+          set on_row 1
+        }
+      }
+    }
+    if {!$on_row} {
+      incr off_rows
+      continue
+    }
+    incr judged
+    lassign [centre_of $inst] cx cy
+    set missed [spare_missed $cx $cy]
+    if {$missed && [llength $far_cells] < 3} {
+      lappend far_cells [format "%s at (%.1f, %.1f)" [$inst getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    }
+    incr out_of_reach $missed
+  }
+  set row_points 0
+  set row_misses 0
+  dict for {y segments} $row_boxes {
+    foreach segment $segments {
+      lassign $segment x0 x1 y1
+      for {set x [expr {$x0 + $dbu / 2}]} {$x < $x1} {incr x $dbu} {
+        incr row_points
+        if {[spare_missed $x [expr {($y + $y1) / 2}]]} {
+          incr row_misses
+          if {[llength $far_cells] < 3} {
+            lappend far_cells [format "row point (%.1f, %.1f)" [expr {double($x) / $dbu}] [expr {double($y + $y1) / 2 / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+
+  set count_text [join [lmap kind [dict keys $spare_kinds] {
+    format "%s %d" $kind [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]}] ", "]
+  result spare_kinds [expr {[dict size $groups] > 0 && [llength $faults] == 0}] \
+    [format "%d groups (%s), %.1f um2 with the ties, %.2f%% of the standard-cell area; faults: %s" \
+      [dict size $groups] $count_text $spare_area [expr {100.0 * $spare_area / $cell_area}] [lrange $faults 0 4]]
+  result spare_keep [expr {[dict size $groups] > 0 && $unmarked == 0 && $in_halo == 0}] \
+    "$unmarked spare or tie cells or tie nets not fixed and dont_touch, $in_halo in a macro halo"
+  set worst_text [join [lmap kind [dict keys $spare_kinds] {
+    set value [expr {[dict exists $worst $kind] ? [dict get $worst $kind] : "none"}]
+    expr {$value eq "none" ? "$kind none" : [format "%s %.1f" $kind [expr {double($value) / $dbu}]]}}] ", "]
+  result spare_reach [expr {[dict size $groups] > 0 && $out_of_reach == 0 && $row_misses == 0}] \
+    [format "%d of %d standard cells on the rows and %d of %d row points without a spare of each kind within %.1f um%s;\
+ farthest nearest spare, um: %s; %d cells off the rows not judged (not yet legal)" \
+      $out_of_reach $judged $row_misses $row_points [expr {double($reach) / $dbu}] \
+      [expr {[llength $far_cells] ? " ([join $far_cells {, }])" : ""}] $worst_text $off_rows]
+}
+
 # ROUTING LAYERS
 set signal_range "[dict get $settings MIN_ROUTING_LAYER]-[dict get $settings MAX_ROUTING_LAYER]"
 result signal_layers [regexp {^M[1-7]-M[1-7]$} $signal_range] "signals on $signal_range (within M1 to M7)"
