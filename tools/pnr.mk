@@ -53,11 +53,12 @@ PNR_INPUTS_1_synth = $(PNR_NETLIST) $(PNR_SDC) $(wildcard $(PNR_PROJECT)/constra
 PNR_INPUTS_2_1_floorplan = $(PNR_FLOW)/outline.tcl $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/scan_swap.tcl
 PNR_INPUTS_2_2_floorplan_macro = $(PNR_FLOW)/macros.tcl
 PNR_INPUTS_2_4_floorplan_pdn = $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/pdn_check.tcl $(PNR_FLOW)/upper_layer_rc.tcl
-PNR_INPUTS_3_1_place_gp_skip_io = $(PNR_FLOW)/scan_stitch.tcl
+PNR_INPUTS_3_1_place_gp_skip_io = $(PNR_FLOW)/spare_cells.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_FLOW)/spare_keep.tcl
 PNR_INPUTS_3_3_place_gp = $(PNR_FLOW)/place_checks.tcl
 PNR_INPUTS_3_5_place_dp = $(PNR_FLOW)/place_report.tcl
 PNR_INPUTS_4_1_cts = $(PNR_FLOW)/cts_pre.tcl $(PNR_FLOW)/cts_post.tcl $(PNR_FLOW)/scan_restitch.tcl \
-  $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/size_recovery.tcl
+  $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/size_recovery.tcl \
+  $(PNR_FLOW)/spare_keep.tcl
 PNR_VALUES_4_1_cts = $(PNR_CTS_ARGS) $(PNR_CTS_HOLD_ARGS)
 PNR_INPUTS_5_1_grt = $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/clock_report.tcl $(PNR_FLOW)/grt_post.tcl \
   $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/size_recovery.tcl $(PNR_GLOBAL_ROUTE_HOOK)
@@ -102,18 +103,20 @@ pnr-final: $(PNR_DIR)/final.png
 
 # VIEWS
 # The router's databases open only in the router, so layouts pass to
-# openroad as DEF.
+# openroad as DEF, each with the list of its dont_touch cells and nets
+# (NAME.keep), which DEF does not carry.
+PNR_DEF_WRITER := $(PNR_FLOW)/write_def.tcl $(PNR_FLOW)/spare_keep.tcl
 define pnr_write_def
 ODB_FILE=$< DEF_FILE=$@ $(ROUTER) -no_init -exit $(PNR_FLOW)/write_def.tcl > $@.log 2>&1
 endef
 
-$(PNR_DIR)/floorplan.def: $(PNR_RESULTS)/2_floorplan.odb
+$(PNR_DIR)/floorplan.def: $(PNR_RESULTS)/2_floorplan.odb $(PNR_DEF_WRITER)
 	$(pnr_write_def)
 
-$(PNR_DIR)/global_place.def: $(PNR_RESULTS)/3_3_place_gp.odb
+$(PNR_DIR)/global_place.def: $(PNR_RESULTS)/3_3_place_gp.odb $(PNR_DEF_WRITER)
 	$(pnr_write_def)
 
-$(PNR_DIR)/placed.def: $(PNR_RESULTS)/3_place.odb
+$(PNR_DIR)/placed.def: $(PNR_RESULTS)/3_place.odb $(PNR_DEF_WRITER)
 	$(pnr_write_def)
 
 # Netlist after scan stitching and global placement, for the equivalence check
@@ -188,7 +191,7 @@ PNR_GDS := $(PNR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 # The second session checks slew on the extracted wires of the routed ECO
 # and writes the results (flow/eco_slew.tcl).
 $(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl \
-    $(PNR_FLOW)/eco_slew.tcl $(PNR_FLOW)/clock_access.tcl $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/hold_repair.tcl \
+    $(PNR_FLOW)/eco_slew.tcl $(PNR_FLOW)/spare_keep.tcl $(PNR_FLOW)/clock_access.tcl $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/hold_repair.tcl \
     $(PNR_FLOW)/vt_recovery.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/config.mk $(PNR_FLOW)/fastroute.tcl \
     $(PNR_FLOW)/clock_report.tcl $(PNR_GLOBAL_ROUTE_HOOK)
 	$(PNR_MAKE) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_FLOW)/eco.tcl \
