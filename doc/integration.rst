@@ -4,10 +4,11 @@ Tile router integration notes
 The router is handed to chip integration as a hard block. ``make handoff`` writes its views from the
 signed-off layout after the ECO stage into ``build/handoff``, and the small views are committed
 under ``handoff/``. Every figure below names the run that gave it. The figures are those of the
-release 1.1 layout: signoff-6 is the sign-off run that made it (run record *Sign-off run 6*), and
-model-4 the timing model check of both modes on it (run record *Timing model check*). The release
-run of 1.1 rebuilt that layout file for file (run record *Release 1.1*). Release 1.0 (commit
-44afeca) had the same outline, pins and grid, and its figures are in the run record *Release 1.0*.
+release 1.2 layout, which adds spare cells to that of release 1.1: signoff-7 is the sign-off run
+that made it (run record *Sign-off run 7*), and model-5 the timing model check of both modes on it
+(run record *Timing model check*). Releases 1.0 (commit 44afeca) and 1.1 (commit 49b0443) had the
+same outline, pins and grid; their figures are in the run records *Release 1.0* and *Release 1.1*.
+The abstract and the pin map of 1.2 are those of 1.1 byte for byte.
 
 Hand-off files
 --------------
@@ -109,8 +110,8 @@ chip routes no signal across it.
 
 On the west and east edges the pins of each group run south to north in the order given, and die 0
 is northmost. On the south edge ``clk`` is at x 71.244 um, between ``rst_n`` and ``scan_en``, and
-the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost (signoff-6, from
-the abstract and the pin map, which are those of release 1.0).
+the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost (signoff-7, from
+the abstract and the pin map, which are those of releases 1.0 and 1.1).
 
 Supplies
 --------
@@ -118,7 +119,7 @@ Supplies
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of vertical M9 straps 0.408 um
 wide that span the core, 25 for ``VDD`` and 26 for ``VSS``. Straps of one net are 5.4 um apart and
 the two nets alternate, 2.7 um apart. The chip's grid must reach every strap of both nets, because
-the block's grid was judged for static drop with all of them fed (signoff-6, 1.02% drop on VDD).
+the block's grid was judged for static drop with all of them fed (signoff-7, 1.02% drop on VDD).
 The drops of the block's grid and of the chip's add, so the chip's grid must keep its share within
 the remaining part of the 2.5% limit.
 
@@ -136,14 +137,15 @@ block.
      - Value
      - Run
    * - insertion delay, ``clk`` to the latest sink
-     - 225.5 ps
-     - signoff-6, ``make clock-tree``
-   * - skew over every register and macro clock pin (4,920 sinks, no CRPR)
-     - 64.8 ps
-     - signoff-6, ``make clock-tree``
+     - 229.8 ps
+     - signoff-7, ``make clock-tree``
+   * - skew over every register and macro clock pin (4,965 sinks, the 45 spare flip-flops among
+       them, no CRPR)
+     - 65.9 ps
+     - signoff-7, ``make clock-tree``
    * - clock nets above the leaf level, all on M6 and M7 but for pin access
-     - 116
-     - signoff-6, clock-layer report
+     - 113
+     - signoff-7, clock-layer report
 
 The timing models carry the insertion delay in their arcs, counted from the ``clk`` pin. The
 clock-layer report also lists, net by net, the wire that leaves M6 and M7 to reach the pins.
@@ -158,10 +160,10 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers. The hand-off constraints express
-this as a reference pin, the clock pin of ``queue[2].die_queue.third_record[96]$_DFF_P_``, whose
-clock arrives at 197.3 ps late and 160.2 ps early at SS, and 118.4 and 97.3 ps at FF (model-4). In
-release 1.0 it was ``walker.w1_sums[294]$_DFF_P_``; the constraints choose the register nearest to
-the mean arrival, so the pin moves with the tree.
+this as a reference pin, the clock pin of ``queue[3].die_queue.second_record[27]$_DFF_P_``, whose
+clock arrives at 196.0 ps late and 159.3 ps early at SS, and 116.3 and 95.8 ps at FF (model-5). In
+release 1.0 it was ``walker.w1_sums[294]$_DFF_P_`` and in 1.1 ``queue[2].die_queue.third_record[96]$_DFF_P_``;
+the constraints choose the register nearest to the mean arrival, so the pin moves with the tree.
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +192,9 @@ the mean arrival, so the pin moves with the tree.
 
 Minimum delays are 0, and every port is registered inside the block. The constraints assume a
 ``BUFx4`` driving each input and 5 fF on each output. At these budgets the block alone has its worst
-port setup slack at ``die3_ready`` (+33.7 ps at SS) and its worst port hold slack at
-``setup_data[215]`` (+3.5 ps at FF), from the flat analysis of model-4. The hold figure is below the
-+10.0 ps of release 1.0. Sign-off's worst hold at FF, +6.8 ps, is taken under its own port budgets,
+port setup slack at ``die3_ready`` (+37.6 ps at SS) and its worst port hold slack at
+``setup_data[234]`` (+4.0 ps at FF), from the flat analysis of model-5. The hold figure is below the
++10.0 ps of release 1.0 (1.1: +3.5 ps). Sign-off's worst hold at FF, +5.4 ps, is taken under its own port budgets,
 not under the hand-off constraints, so the two figures do not compare directly. A top whose
 ``setup_data`` arrives close to the 0 ps minimum at FF should time those inputs flat.
 
@@ -246,7 +248,7 @@ the models must allow for these points:
   the clock pin's pulse width and early clock tree delay, by less than 1.2 ps.
 
 Against flat timing of the routed block under the same constraints, every port of every model agrees
-within 0.38 ps (model-4):
+within 0.67 ps (model-5):
 
 .. list-table::
    :header-rows: 1
@@ -257,20 +259,20 @@ within 0.38 ps (model-4):
      - Worst hold difference
    * - functional, SS
      - 1,482
-     - -0.37 ps (``die2_data[93]``)
-     - -0.23 ps (``die2_valid``)
+     - -0.67 ps (``die1_data[69]``)
+     - -0.19 ps (``die2_valid``)
    * - functional, FF
      - 1,482
-     - -0.29 ps (``die3_data[107]``)
-     - -0.18 ps (``die1_data[61]``)
+     - -0.36 ps (``die1_data[61]``)
+     - -0.17 ps (``die1_data[28]``)
    * - shift, SS
      - 1,514
-     - -0.37 ps (``die2_data[93]``)
-     - -0.38 ps (``scan_out[11]``)
+     - -0.67 ps (``die1_data[69]``)
+     - -0.32 ps (``scan_out[2]``)
    * - shift, FF
      - 1,514
-     - -0.29 ps (``die3_data[107]``)
-     - -0.18 ps (``die1_data[61]``)
+     - -0.36 ps (``die1_data[61]``)
+     - -0.17 ps (``die1_data[28]``)
 
 A difference is the model's slack minus the flat slack. The shift models have 32 checks more than
 the functional ones, the setup and hold checks of the 16 ``scan_out`` bits.
@@ -289,9 +291,10 @@ Scan
 
 There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. They are stitched after the
 clock tree, leaf by leaf, with the leaves taken west to east, so that each link joins flip-flops on
-the same or a nearby leaf. The even chains have 306 flip-flops and the odd ones 307, 4,904 in all
-(signoff-6, ``make scan-shift``, which shifted every chain at 10 ns without a mismatch). Every
-SDFH flip-flop inverts, so the odd chains, of odd length, invert their streams. ``scan_en`` is also the test enable of the clock
+the same or a nearby leaf. Chains 3, 6, 9, 12 and 15 have 310 flip-flops and the others 309, 4,949
+in all with the 45 spare flip-flops (signoff-7, ``make scan-shift``, which shifted every chain at
+10 ns without a mismatch). Every
+SDFH flip-flop inverts, so the chains of 309, of odd length, invert their streams. ``scan_en`` is also the test enable of the clock
 gates. Each ``scan_out`` bit is ANDed with ``scan_en``, so it is 0 in functional mode. Capture at
 speed is not part of this block's sign-off.
 
@@ -299,7 +302,7 @@ In shift the chip times the chains with the shift models and the shift constrain
 10 ns on ``clk`` and ``scan_en`` held at 1. The budgets of ``scan_in`` and ``scan_out`` are 4 ns
 each, counted from the same reference pin as in functional mode, and the functional ports keep
 their functional budgets against ``scan_clk``. At these budgets the block alone has the following
-worst port slacks in shift, from the flat analysis of model-4:
+worst port slacks in shift, from the flat analysis of model-5:
 
 .. list-table::
    :header-rows: 1
@@ -309,17 +312,67 @@ worst port slacks in shift, from the flat analysis of model-4:
      - Hold at SS
      - Hold at FF
    * - ``scan_in``
-     - +5,766.3 ps (``scan_in[1]``)
-     - +26.5 ps (``scan_in[9]``)
-     - +6.7 ps (``scan_in[3]``)
+     - +5,766.7 ps (``scan_in[13]``)
+     - +29.8 ps (``scan_in[7]``)
+     - +5.5 ps (``scan_in[7]``)
    * - ``scan_out``
-     - +5,721.3 ps (``scan_out[7]``)
-     - +134.8 ps (``scan_out[15]``)
-     - +58.2 ps (``scan_out[15]``)
+     - +5,712.2 ps (``scan_out[7]``)
+     - +134.3 ps (``scan_out[15]``)
+     - +59.6 ps (``scan_out[15]``)
    * - every port
-     - +5,721.3 ps (``scan_out[7]``)
-     - +24.6 ps (``die1_ready``)
-     - +3.5 ps (``setup_data[215]``)
+     - +5,712.2 ps (``scan_out[7]``)
+     - +27.0 ps (``die3_ready``)
+     - +4.0 ps (``setup_data[234]``)
+
+Spare cells
+-----------
+
+From release 1.2 the layout holds 45 groups of spare cells for changes of function made in the metal
+layers alone (plan note *Tile router plan*, section Spare cells). The next such change starts from the
+database that ``make`` rebuilds from the release commit, at the pinned thread counts.
+
+Kinds. Each group holds ``inv`` (two INVx1), ``nand2`` (NAND2x1), ``nor2`` (NOR2x1), ``aoi21``
+(AOI21x1), ``oai21`` (OAI21x1), ``xor2`` (XOR2x1), ``ao22`` (AO22x1, a multiplexer with an inverter
+on the select), ``buf`` (BUFx2, to carry a patch wire about 55 um with one load) and ``flop``
+(SDFHx1), all RVT, and one TIELOx1: 450 spare cells and 45 tie cells, 57.7 um2 in all.
+
+Places. Every standard cell has a spare of each kind within 16 um, centre to centre, which an x1
+output drives within the 80 ps limit at SS with one load (the plan check, ``spare_reach``, judges it
+on every cell and every um of the rows). No spare stands in a macro halo. The groups, named by their
+centre in um:
+
+- west of the macros (input, edge setup, walker and comparator array), 25: ``spare_x005_y13``,
+  ``spare_x005_y36``, ``spare_x005_y42``, ``spare_x005_y66``, ``spare_x005_y70``,
+  ``spare_x007_y02``, ``spare_x015_y84``, ``spare_x017_y21``, ``spare_x017_y51``,
+  ``spare_x017_y80``, ``spare_x031_y06``, ``spare_x031_y09``, ``spare_x031_y36``,
+  ``spare_x031_y66``, ``spare_x031_y74``, ``spare_x039_y11``, ``spare_x043_y48``,
+  ``spare_x043_y56``, ``spare_x045_y25``, ``spare_x045_y84``, ``spare_x047_y21``,
+  ``spare_x047_y51``, ``spare_x047_y80``, ``spare_x055_y06``, ``spare_x055_y66``
+- the centre line between the macro rows (die split, writers), 6: ``spare_x061_y38``,
+  ``spare_x075_y51``, ``spare_x091_y38``, ``spare_x105_y51``, ``spare_x119_y38``,
+  ``spare_x135_y51``
+- the channels between the macros of a die (writers, read logic), 8: ``spare_x075_y25``,
+  ``spare_x075_y80``, ``spare_x077_y06``, ``spare_x077_y66``, ``spare_x107_y25``,
+  ``spare_x107_y80``, ``spare_x111_y06``, ``spare_x111_y66``
+- the east strip of output buffers, 6: ``spare_x129_y74``, ``spare_x131_y05``,
+  ``spare_x135_y21``, ``spare_x135_y80``, ``spare_x137_y28``, ``spare_x137_y58``
+
+Names. A cell is ``GROUP_KIND_N``, for example ``spare_x045_y25_nand2_0`` or
+``spare_x045_y25_inv_1``; the tie cell is ``GROUP_tie`` and its net ``GROUP_low``. The spares of a
+kind match ``spare_*_KIND_*``.
+
+Ties and marks. Every input of a group's gates and its flip-flop's D are on ``GROUP_low``; gate
+outputs are open. The cells are FIRM in the database (FIXED in a DEF) and dont_touch, and so are the
+tie nets. A change takes the mark off the cells that it uses, moves their inputs from the tie net to
+the patch nets, connects their outputs, and routes only the nets that it touched; fill and the base
+layers stay as they are.
+
+Spare flip-flops. Each is in a scan chain (the 16 chains hold 4,949 flip-flops, 309 or 310 each) and
+on a leaf of the clock tree: the leaf of the register nearest to it, which may be a gated leaf. Its
+QN already drives the next flip-flop's scan input, which stays; a change adds its functional loads
+to QN, drives D, and, where the function needs another clock than that leaf's, moves the clock pin
+to a leaf in the same region. ``scan_en`` opens every clock gate in shift, so the chains shift
+through the spares as they are.
 
 Queue macros
 ------------
@@ -327,8 +380,8 @@ Queue macros
 The eight ``fakeregfile_128x64`` macros (``queue[0..3].die_queue.low_half.macro`` and
 ``high_half.macro``) are placed in two rows, y 2.160 to 35.760 um and 53.328 to 86.928 um. The north
 row stands 0.012 um below the core edge, so that its M4 pins lie on track. The kit has no layout for
-them, so the GDS holds them as eight instances of an empty cell of that name (signoff-6, as in
-release 1.0). The
+them, so the GDS holds them as eight instances of an empty cell of that name (signoff-7, as in
+releases 1.0 and 1.1). The
 chip's DRC and LVS must treat that cell as a black box.
 
 Estimates
@@ -339,9 +392,10 @@ and are estimates:
 
 - every timing figure through a macro, which the grade covers with a 1.144 late and 0.90 early
   derate,
-- the clock arrival at the 16 macro clock pins, and so the insertion delay, whose latest sink is a
-  macro's ``wclk`` pin (225.5 ps, signoff-6),
+- the clock arrival at the 16 macro clock pins, which were the latest sinks in release 1.1; in 1.2
+  the latest sink is a flip-flop, ``queue[2].writer.staged_first[21]$_DFF_P_`` (229.8 ps,
+  signoff-7),
 - the power of the macros, counted at the 3 mW of the specification each.
 
 No port arc of the timing models passes through a macro: the worst path of every port starts or ends
-at a flip-flop (model-4).
+at a flip-flop (model-5).

@@ -311,7 +311,7 @@ floorplan that is 45 groups: 25 in the west band, 6 along the centre line, 8 in 
 and 6 in the east strip. They stand only on rows, so none is in a macro halo.
 
 Area. 45 groups hold 450 spare cells and 45 tie cells, 57.7 um2, 1.35% of release 1.1's
-standard-cell area (4,258.9 um2).
+standard-cell area (4,258.9 um2) and 1.33% of the 1.2 layout's (4,340.7 um2, run signoff-7).
 
 Stage. The groups go in at the start of global placement, before the placement that stitches the
 first chains (``PRE_GLOBAL_PLACE_SKIP_IO_TCL``), so that both global placements and every
@@ -339,11 +339,12 @@ Spare flip-flops. They are clocked by the tree and stitched into the chains, for
 The third consideration, clock power, decides which clock. On the ungated clock, in the first
 layout with spares, the spare flip-flops drew the ungated tree into regions where no other register
 uses it: 49 more leaves than release 1.1 and 88 uW more clock power on the workload, which took the
-standard-cell power to 5.021 mW, over the 4.98 mW goal (run record of release 1.2). So the spare
+standard-cell power to 5.021 mW, over the 4.98 mW goal (run record *Sign-off run 7*). So the spare
 flip-flops leave the clock net while the tree is built (``flow/cts_pre.tcl``), and each then joins
 the leaf of the register nearest to it (``flow/cts_post.tcl``), whose buffer already reaches that
 place. The tree is not drawn out, and a spare adds one clock pin of 0.45 fF and a short wire to an
-existing leaf. On a gated leaf a spare is clocked while that gate is open, and always in shift,
+existing leaf; the 45 spare flip-flops draw 18.1 uW on the workload (signoff-7). On a gated leaf a
+spare is clocked while that gate is open, and always in shift,
 since ``scan_en`` opens every gate; its D is tied low, so it changes nothing. A change that uses it
 connects its clock pin to the leaf that its new function needs, one wire in metal, in the same
 region.

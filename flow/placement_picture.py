@@ -23,7 +23,9 @@ def fail(message):
 # UNIT COLOURS
 # Units are named by the first component of the flat instance name, and a
 # queue's units by the first two. Cells the flow adds have no hierarchy in
-# their names, while synthesis names its top-level cells _<number>_.
+# their names, while synthesis names its top-level cells _<number>_. The
+# spare cells and their ties (spare_*) are shown apart from the other cells
+# that the flow adds.
 units = [
     ("walker", "#e6194b"),
     ("edge_setup", "#3cb44b"),
@@ -43,6 +45,7 @@ units = [
     ("queue[3].writer", "#fffac8"),
     ("top level", "#808000"),
     ("flow", "#5a5a5a"),
+    ("spare cells", "#e8e8e8"),
 ]
 colours = dict(units)
 macro_colour = "#ffffff"
@@ -52,6 +55,8 @@ halo_colour = "#c0c0c0"
 def unit_of(name):
     parts = name.split(".")
     if len(parts) == 1:
+        if name.startswith("spare_"):
+            return "spare cells"
         return "top level" if re.fullmatch(r"_\d+_", name) else "flow"
     if re.fullmatch(r"queue\[\d+\]", parts[0]):
         return ".".join(parts[:2])

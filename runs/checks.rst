@@ -49,6 +49,15 @@ The bad inputs were made in scratch folders and are not kept.
      - ``FAIL frozen_outline: die 141.048 x 90.720 um, core 138.186 x 84.780 um (frozen: 142.506 x
        89.100, 138.186 x 84.780)``; ``FAIL start_utilization: 51.99% ... but signoff/pending still
        lists plan_start_utilization``, exit 1 on both
+   * - plan check, spare cells
+     - copies of the signoff-7 layout's DEF and keep list: group ``spare_x031_y36`` left out (its 11
+       cells and tie net); ``spare_x031_y36_nand2_0`` dropped from the keep list; its pin A taken off
+       the tie net; ``spare_x031_y36_inv_0/Y`` added to the net of ``_4448_/A``; no keep list
+     - ``FAIL spare_reach: 1093 of 28333 standard cells on the rows and 995 of 30132 row points without
+       a spare of each kind within 16.0 um`` (and ``FAIL scan_chains``, its flip-flop gone); ``FAIL spare_keep: 1 spare or tie cells or tie nets not
+       fixed and dont_touch``; ``FAIL spare_kinds: ... spare_x031_y36_nand2_0/A is not on
+       spare_x031_y36_low``; ``FAIL spare_kinds: ... spare_x031_y36_inv_0/Y drives _2994_``; ``FAIL
+       spare_kinds: ... no keep list``, exit 1 on each
    * - grade script, kit Liberty
      - a kit folder with one compressed SS file cut to its first 5,000 bytes; the same file replaced
        by one line of text; the macro's Liberty cut to 3,000 bytes

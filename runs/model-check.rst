@@ -36,6 +36,11 @@ They found and fixed the model faults below. model-2 is the check of the 1.6:1 l
   into ``build/handoff`` on the working build at b2ab986. The four verdicts passed: functional at SS
   within 0.37 ps on setup and 0.23 ps on hold, at FF 0.29 and 0.18 ps; shift at SS 0.37 and 0.38
   ps (``scan_out[11]``), at FF 0.29 and 0.18 ps. ``doc/integration.rst`` gives the ports.
+- model-5: the check of the release 1.2 layout with its spare cells (signoff-7), on the views that
+  ``make signoff`` wrote into ``build/handoff`` on the working build at 90cbfee. The four verdicts
+  passed: functional at SS within 0.67 ps on setup (``die1_data[69]``) and 0.19 ps on hold, at FF
+  0.36 and 0.17 ps; shift at SS 0.67 and 0.32 ps (``scan_out[2]``), at FF 0.36 and 0.17 ps. The
+  reference pin is now ``queue[3].die_queue.second_record[27]$_DFF_P_/CLK``.
 
 Cause and fix
 -------------

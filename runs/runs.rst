@@ -272,3 +272,43 @@ Liberty and are estimates.
      - 0 deck markers
      - layout equal to signoff-6, file for file; SIGNOFF PASS
      - release-1.1.rst
+   * - spares-1, spare flip-flops dont_touch through the tree step
+     - a96473d with the spare cell work uncommitted
+     - clock tree, stopped (a buffer could not go back in front of a spare flip-flop)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45 groups, 57.7 um2 of spares
+     - signoff-7.rst
+   * - spares-2, spare flip-flops on the ungated clock
+     - a96473d with the spare cell work uncommitted
+     - ECO, then the sign-off command's power, electrical and slack groups
+     - +28.1
+     - 0
+     - +5.5 (FF)
+     - n/a
+     - n/a
+     - 5.021 mW, clock 1.588 mW, 235 leaves; power goal missed
+     - signoff-7.rst
+   * - signoff-7
+     - 90cbfee, spare flip-flops on the leaves of their nearest registers
+     - ``make signoff`` with ``--record``, layout again from global placement
+     - +26.2
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - 0 deck markers
+     - 4,340.7 um2 of cells with 57.7 of spares, 29,444 cells, 4.914 mW; every goal met
+     - signoff-7.rst
+   * - model-5
+     - 90cbfee, layout of signoff-7
+     - ``make model-check``, both modes at SS and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four verdicts PASS, within 0.67 ps
+     - model-check.rst

@@ -1,17 +1,17 @@
 name,figure,value
 tile_router,bench_first_flit_cycles,13
 tile_router,bench_prim_interval_cycles,3
-tile_router,cell_area_um2,4258.89
-tile_router,cell_power_mw,4.88691
+tile_router,cell_area_um2,4340.71
+tile_router,cell_power_mw,4.91431
 tile_router,core_area_um2,11715.4
 tile_router,die_area_um2,12697.3
 tile_router,die_aspect,1.59939
 tile_router,excepted_endpoints,0
 tile_router,exceptions,2
-tile_router,hold_slack_ns,0.006774
+tile_router,hold_slack_ns,0.005405
 tile_router,period_ns,1
-tile_router,power_mw,73.1175
-tile_router,setup_slack_ns,0.0268
+tile_router,power_mw,73.1363
+tile_router,setup_slack_ns,0.026215
 tile_router,synth_cells,24100
-tile_router,timed_endpoints,21790
-tile_router,wire_length_um,179442
+tile_router,timed_endpoints,21880
+tile_router,wire_length_um,177628
