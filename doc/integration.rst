@@ -6,7 +6,8 @@ signed-off layout after the ECO stage into ``build/handoff``, and the small view
 under ``handoff/``. Every figure below names the run that gave it. The figures are those of the
 release 1.2 layout, which adds spare cells to that of release 1.1: signoff-7 is the sign-off run
 that made it (run record *Sign-off run 7*), and model-5 the timing model check of both modes on it
-(run record *Timing model check*). Releases 1.0 (commit 44afeca) and 1.1 (commit 49b0443) had the
+(run record *Timing model check*). The release run of 1.2 (commit daa1515) rebuilt that layout file
+for file (run record *Release 1.2*). Releases 1.0 (commit 44afeca) and 1.1 (commit 49b0443) had the
 same outline, pins and grid; their figures are in the run records *Release 1.0* and *Release 1.1*.
 The abstract and the pin map of 1.2 are those of 1.1 byte for byte.
 

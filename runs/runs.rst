@@ -312,3 +312,14 @@ Liberty and are estimates.
      - n/a
      - four verdicts PASS, within 0.67 ps
      - model-check.rst
+   * - release-1.2
+     - daa1515
+     - ``make signoff`` from a clean checkout, ``--release`` on the same build, ``make handoff``
+       and ``make model-check``
+     - +26.2
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - 0 deck markers
+     - layout equal to signoff-7, file for file; SIGNOFF PASS
+     - release-1.2.rst
