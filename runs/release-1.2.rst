@@ -63,7 +63,8 @@ check of the sign-off command. All 1.1 goals hold with the spares in, so no goal
 ``signoff/pending``. The sign-off configuration has no entry for the spare cells.
 
 ``make ci`` in a second fresh clone of daa1515 ended ``ci: 6 passed, 0 failed`` in 318 s, while the
-release build ran beside it.
+release build ran beside it. ``.ci/run`` passed in a fresh clone of e507248, the commit that records
+this release, with an empty HOME (304 s, ``ci: 6 passed, 0 failed``).
 
 Before and after
 ----------------
@@ -144,3 +145,5 @@ Open in 1.2
   carried from 1.0 that the README lists.
 - A spare flip-flop sits on the leaf of its nearest register, which may be gated, so a change that
   needs another clock moves its clock pin in metal (``doc/integration.rst``, Spare cells).
+- No metal-only change has been tried on this database: the 16 um reach rests on the kit's tables
+  and the flow's wire estimate, and the procedure in the integration notes has not been exercised.
