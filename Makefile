@@ -48,6 +48,26 @@ signoff: synth pnr-eco pnr-views xcheck
 	$(MAKE) --no-print-directory handoff-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
+# RELEASE 1.3 SOURCES
+# The fence change leaves rtl/, tb/, tests/cases/ and model/ as release 1.2 has them, so that make
+# still rebuilds the 1.2 layout. Its RTL and bench changes are patches in eco/, applied here in name
+# order to a fresh copy. The copy is made again whenever a patch or a copied file changes.
+ECO_SOURCE_DIR := $(ROOT)/build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex)
+
+$(ECO_SOURCE_DIR)/applied: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)/tests
+	cp -r rtl tb model design.json $(ECO_SOURCE_DIR)/
+	cp -r tests/cases $(ECO_SOURCE_DIR)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCE_DIR)/applied
+
 # HAND-OFF
 # The views are written from the ECO layout in the build without redoing it.
 # The sign-off run compares the committed copies in handoff/ with them, so

@@ -97,7 +97,10 @@ Bits 255:254 of ``setup_data`` give the kind of packet.
    * - 1
      - configuration
      - loads the configuration for every later packet
-   * - 2, 3
+   * - 2
+     - fence (from release 1.3; reserved and dropped before)
+     - holds ``setup_ready`` at 0 until every earlier packet has left the router
+   * - 3
      - reserved
      - accepted and dropped
 
@@ -192,6 +195,36 @@ Configuration
 The other bits are ignored. The screen holds ceil(width / T) by ceil(height / T) tiles, numbered from
 (0, 0) at the top left. A configuration applies to every packet accepted after it, and to none accepted
 before it.
+
+Fence
+~~~~~
+
+From release 1.3, a fence (kind 2) gives primitive setup a drain point. Setup sends one before it
+reprograms a die's adapter, switches context or powers a die down, and waits for ``setup_ready``. The
+other bits of a fence are ignored. A fence is accepted like any other packet, gives no record and
+changes no configuration.
+
+Let edge a be the edge that accepts a fence. The router has drained at an edge when, after it, the
+router holds nothing of the packets accepted before edge a: no such packet in any stage from the input
+buffer to the die split, and no record of one in a writer's staging, a queue or an output buffer. The
+drain edge d is the first edge at or after edge a at which the router has drained. An idle router below
+holds no packet and no record, a fence included.
+
+- Edge d is never before the edge that transfers the last record of an earlier packet at its die port.
+  When the last earlier packet ends with a window that gives a record, edge d is that transfer.
+- A primitive that gives no record (every die disabled, or no tile covered) still passes through the
+  router. Accepted at edge e into an idle router, with n windows (n at least 1) walked one a cycle, it
+  leaves the die split at edge e + 6 + n. A primitive whose tile rectangle is empty has no window and
+  leaves when the range stage takes it from the input buffer, at edge e + 1 in an idle router. A
+  configuration accepted at edge e into an idle router takes effect, and leaves, at edge e + 2.
+- With nothing outstanding, edge d is edge a.
+
+``setup_ready`` is 0 after every edge from edge a to edge d, so no packet behind the fence is accepted
+at an edge before d + 1, and it is 1 again no more than 4 cycles after edge d (after edge d + 4 at the
+latest), unless a reset comes between. The release 1.3 router raises it after edge d + 2. A reset
+clears a pending fence, and ``setup_ready`` then behaves as after any reset. Records, their order and
+the admission of other packets are unchanged, so the latency and throughput figures below hold for a
+stream without fences.
 
 Tile test and die assignment
 ----------------------------
@@ -338,6 +371,8 @@ first after it at which ``rst_n`` is 1.
 - The first record that a die receives after a reset is always a descriptor's first record. A die must
   drop a primitive whose descriptor or masks are incomplete when its stream ends.
 - ``dieN_data`` is not reset. It holds its last value, or is unknown until the first record.
+- A fence that is still waiting is lost with the other packets, so after edge h + 1 the router is idle
+  and ``setup_ready`` follows the rules above.
 
 Requests that meet
 ------------------
@@ -361,3 +396,10 @@ Requests that meet
      - never happens; an entry written at one edge is read at the next at the earliest
    * - stalled die with other dies' traffic
      - other dies' primitives pass until the stalled die's queue nears full, then the west port stops
+   * - fence while a die port is stalled with earlier records
+     - ``setup_ready`` stays 0 until that die has taken the last of them, whatever the other dies do
+   * - fence right behind a configuration or another fence
+     - drains once the configuration has taken effect; a fence leaves nothing behind once it is taken
+       from the input buffer, so a second fence waits only for the packets before the first
+   * - reset with a fence waiting
+     - the fence is lost, as any packet in the router
