@@ -1,4 +1,6 @@
-read_db $::env(RESULTS_DIR)/7_eco.odb
+# The layout is the ECO's, or the one that VIEW_LAYOUT names (NAME without .odb).
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$::env(RESULTS_DIR)/7_eco"}]
+read_db $layout.odb
 set block [ord::get_db_block]
 set lef $::env(VIEWS_DIR)/tile_router.lef
 write_abstract_lef -bloat_occupied_layers $lef

@@ -1,11 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/7_eco.odb
+# The layout is the ECO's, or the one that VIEW_LAYOUT names (NAME without .odb).
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$::env(RESULTS_DIR)/7_eco"}]
+read_db $layout.odb
 
 # The mode's constraints are read over the extracted wires at both corners,
 # so that the port budgets name the register at the routed mean arrival.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
+  read_spef -corner $corner $layout.spef
 }
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)

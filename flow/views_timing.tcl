@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/7_eco.odb
+# The layout is the ECO's, or the one that VIEW_LAYOUT names (NAME without .odb).
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$::env(RESULTS_DIR)/7_eco"}]
+read_db $layout.odb
 set corner $::env(CORNERS)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)

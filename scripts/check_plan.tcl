@@ -413,6 +413,11 @@ if {$::env(PLAN_STAGE) eq "start"} {
 # flop's chain; every spare and tie cell is fixed in place
 # and dont_touch, and so is the tie net; none stands in a macro halo; and every
 # standard cell has a spare of each kind within SPARE_REACH, centre to centre.
+# A spare taken by a metal-only change is listed as used in the keep list. It
+# keeps its master and fixed place, is no longer dont_touch and must drive a
+# load. Its inputs may stay on the tie net, and a group with every spare used
+# may lose the tie net. The reach is still judged on all spares, and the reach
+# left to the unused ones is printed for the next change.
 set spare_kinds [dict create \
   inv   {INVx1_ASAP7_75t_R 2} \
   nand2 {NAND2x1_ASAP7_75t_R 1} \
@@ -476,7 +481,7 @@ if {$::env(PLAN_STAGE) eq "start"} {
   if {[file exists $keep_file]} {
     set stream [open $keep_file]
     foreach line [split [read $stream] \n] {
-      if {[regexp {^(cell|net) (\S+)$} $line -> kind name]} {
+      if {[regexp {^(cell|net|used) (\S+)$} $line -> kind name]} {
         dict set keep "$kind $name" 1
       } elseif {$line ne "" && ![string match #* $line]} {
         lappend faults "unread line in $keep_file: $line"
@@ -486,6 +491,18 @@ if {$::env(PLAN_STAGE) eq "start"} {
   } else {
     lappend faults "no keep list $keep_file"
   }
+
+  # Used spares
+  set used_faults {}
+  set used_lines [dict keys $keep {used *}]
+  foreach key $used_lines {
+    set name [lindex $key 1]
+    if {![regexp {^spare_x[0-9]{3}_y[0-9]{2}_([a-z0-9]+)_[0-9]+$} $name -> kind]
+        || ![dict exists $spare_kinds $kind] || [$block findInst $name] eq "NULL"} {
+      lappend used_faults "$name is not a spare of the plan"
+    }
+  }
+  set used_by_kind [dict create]
 
   set kind_counts [dict create]
   set spare_area 0.0
@@ -504,13 +521,23 @@ if {$::env(PLAN_STAGE) eq "start"} {
     set low [$block findNet ${prefix}_low]
     set counts [dict create]
     set ties 0
+    set unused_spares 0
     foreach entry $members {
       lassign $entry member inst
+      set name [$inst getName]
       set master [[$inst getMaster] getName]
       set mbox [$inst getBBox]
       set spare_area [expr {$spare_area + double([$mbox getDX]) * [$mbox getDY] / $dbu / $dbu}]
+      set used [expr {$member ne "tie" && [dict exists $keep "used $name"]}]
       # Mark and place
-      if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED} || ![dict exists $keep "cell [$inst getName]"]} {
+      if {$used} {
+        if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+          lappend used_faults "$name is not fixed"
+        }
+        if {[dict exists $keep "cell $name"]} {
+          lappend used_faults "$name is still dont_touch"
+        }
+      } elseif {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED} || ![dict exists $keep "cell $name"]} {
         incr unmarked
       }
       foreach box $macro_boxes {
@@ -532,7 +559,12 @@ if {$::env(PLAN_STAGE) eq "start"} {
       }
       dict incr counts $kind
       dict incr kind_counts $kind
-      dict lappend group_members $prefix [list $kind {*}[centre_of $inst]]
+      dict lappend group_members $prefix [list $kind {*}[centre_of $inst] $used]
+      if {$used} {
+        dict lappend used_by_kind $kind $name
+      } else {
+        incr unused_spares
+      }
       if {$master ne [lindex [dict get $spare_kinds $kind] 0]} {
         lappend faults "[$inst getName] is $master"
       }
@@ -543,6 +575,36 @@ if {$::env(PLAN_STAGE) eq "start"} {
         }
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $used} {
+          # A used flop's chain load does not count, as the unused flop has it too
+          set loads {}
+          set drivers 0
+          if {$net ne "NULL"} {
+            foreach load [loads_through_buffers $net] {
+              if {$kind ne "flop" || ([[$load getMTerm] getName] ne "SI"
+                  && ![string match scan_out_gate_* [[$load getInst] getName]])} {
+                lappend loads $load
+              }
+            }
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} {
+                incr drivers
+              }
+            }
+            foreach port [$net getBTerms] {
+              if {[$port getIoType] eq "INPUT"} {
+                incr drivers
+              }
+            }
+          }
+          if {[llength $loads] == 0 && ($net eq "NULL" || [sink_port $net] eq "")} {
+            lappend used_faults "$name/$pin drives nothing"
+          }
+          if {$drivers > 1} {
+            lappend used_faults "$name/$pin shares [$net getName] with another driver"
+          }
+          continue
+        }
         if {[$iterm isOutputSignal]} {
           if {$kind eq "flop" && $net eq "NULL"} {
             lappend faults "[$inst getName]/$pin is in no chain"
@@ -572,6 +634,10 @@ if {$::env(PLAN_STAGE) eq "start"} {
           if {$net eq "NULL"} {
             lappend faults "[$inst getName]/SI is open"
           }
+        } elseif {$used} {
+          if {$net eq "NULL"} {
+            lappend used_faults "$name/$pin is open"
+          }
         } elseif {$net eq "NULL" || $low eq "NULL" || $net ne $low} {
           lappend faults "[$inst getName]/$pin is not on ${prefix}_low"
         }
@@ -588,7 +654,9 @@ if {$::env(PLAN_STAGE) eq "start"} {
     }
     # The tie net: driven by the group's tie alone, loaded by the group's spares alone, marked
     if {$low eq "NULL"} {
-      lappend faults "$prefix: no tie net ${prefix}_low"
+      if {$unused_spares > 0} {
+        lappend faults "$prefix: no tie net ${prefix}_low"
+      }
     } else {
       if {![dict exists $keep "net ${prefix}_low"]} {
         incr unmarked
@@ -619,33 +687,65 @@ if {$::env(PLAN_STAGE) eq "start"} {
     dict set spread $prefix [tcl::mathfunc::max {*}[lmap member $members {
       expr {abs([lindex $member 1] - $gx) + abs([lindex $member 2] - $gy)}}]]
   }
-  # Nearest spare of each kind to a point; records the farthest over all
-  # points in worst, and returns 1 if a kind is out of reach.
-  proc spare_missed {cx cy} {
-    upvar 1 group_centre group_centre group_members group_members spread spread reach reach \
-      spare_kinds spare_kinds worst worst
+  # Nearest spare of each kind to a point, of all spares and of the unused
+  # ones, searched in the groups that can lie within limit of the point.
+  proc nearest_spares {cx cy limit} {
+    upvar 1 group_centre group_centre group_members group_members spread spread
     set nearest [dict create]
+    set unused [dict create]
     dict for {prefix centre} $group_centre {
       lassign $centre gx gy
-      if {abs($gx - $cx) + abs($gy - $cy) > $reach + [dict get $spread $prefix]} {
+      if {abs($gx - $cx) + abs($gy - $cy) > $limit + [dict get $spread $prefix]} {
         continue
       }
       foreach member [dict get $group_members $prefix] {
-        lassign $member kind x y
+        lassign $member kind x y used
         set distance [expr {abs($x - $cx) + abs($y - $cy)}]
         if {![dict exists $nearest $kind] || $distance < [dict get $nearest $kind]} {
           dict set nearest $kind $distance
         }
+        if {!$used && (![dict exists $unused $kind] || $distance < [dict get $unused $kind])} {
+          dict set unused $kind $distance
+        }
       }
     }
+    list $nearest $unused
+  }
+
+  # Records the farthest nearest spare over all points in worst, and returns 1
+  # if a kind is out of reach. A kind in reach only through used spares is
+  # counted in lost, for the cell named or else as a row point.
+  proc spare_missed {cx cy {name ""}} {
+    upvar 1 group_centre group_centre group_members group_members spread spread reach reach \
+      spare_kinds spare_kinds worst worst lost lost
+    lassign [nearest_spares $cx $cy $reach] nearest unused
     set missed 0
     dict for {kind spec} $spare_kinds {
       if {![dict exists $nearest $kind] || [dict get $nearest $kind] > $reach} {
         set missed 1
         dict set worst $kind none
+        continue
       } elseif {![dict exists $worst $kind] || ([dict get $worst $kind] ne "none"
                  && [dict get $nearest $kind] > [dict get $worst $kind])} {
         dict set worst $kind [dict get $nearest $kind]
+      }
+      if {[dict exists $unused $kind] && [dict get $unused $kind] <= $reach} {
+        continue
+      }
+      # The window above may miss the nearest unused spare beyond reach, so search every group.
+      set everywhere [lindex [nearest_spares $cx $cy 1e12] 1]
+      set distance [expr {[dict exists $everywhere $kind] ? [dict get $everywhere $kind] : "none"}]
+      if {$name eq ""} {
+        dict incr lost "$kind points"
+      } else {
+        dict incr lost "$kind cells"
+        if {![dict exists $lost "$kind names"] || [llength [dict get $lost "$kind names"]] < 3} {
+          dict lappend lost "$kind names" $name
+        }
+      }
+      if {![dict exists $lost "$kind farthest"] || ([dict get $lost "$kind farthest"] ne "none"
+          && ($distance eq "none" || $distance > [dict get $lost "$kind farthest"]))} {
+        dict set lost "$kind farthest" $distance
       }
     }
     return $missed
@@ -660,6 +760,7 @@ if {$::env(PLAN_STAGE) eq "start"} {
     dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
   }
   set worst [dict create]
+  set lost [dict create]
   set out_of_reach 0
   set far_cells {}
   set judged 0
@@ -683,7 +784,7 @@ if {$::env(PLAN_STAGE) eq "start"} {
     }
     incr judged
     lassign [centre_of $inst] cx cy
-    set missed [spare_missed $cx $cy]
+    set missed [spare_missed $cx $cy [$inst getName]]
     if {$missed && [llength $far_cells] < 3} {
       lappend far_cells [format "%s at (%.1f, %.1f)" [$inst getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
     }
@@ -721,6 +822,40 @@ if {$::env(PLAN_STAGE) eq "start"} {
  farthest nearest spare, um: %s; %d cells off the rows not judged (not yet legal)" \
       $out_of_reach $judged $row_misses $row_points [expr {double($reach) / $dbu}] \
       [expr {[llength $far_cells] ? " ([join $far_cells {, }])" : ""}] $worst_text $off_rows]
+
+  # The used spares and the reach they leave are printed only once a change has taken some.
+  if {[llength $used_lines] > 0} {
+    set used_text {}
+    set used_count 0
+    foreach kind [dict keys $spare_kinds] {
+      if {[dict exists $used_by_kind $kind]} {
+        set names [lsort [dict get $used_by_kind $kind]]
+        lappend used_text [format "%s %d: %s" $kind [llength $names] [join $names ", "]]
+        incr used_count [llength $names]
+      }
+    }
+    result spare_used [expr {[llength $used_faults] == 0}] \
+      "$used_count spares used by a metal-only change ([join $used_text {; }]); faults: [lrange $used_faults 0 4]"
+    set left_text {}
+    set intact {}
+    dict for {kind spec} $spare_kinds {
+      if {![dict exists $lost "$kind farthest"]} {
+        lappend intact $kind
+        continue
+      }
+      set cells_lost [expr {[dict exists $lost "$kind cells"] ? [dict get $lost "$kind cells"] : 0}]
+      set points_lost [expr {[dict exists $lost "$kind points"] ? [dict get $lost "$kind points"] : 0}]
+      set farthest [dict get $lost "$kind farthest"]
+      set names [expr {[dict exists $lost "$kind names"] ? " ([join [dict get $lost "$kind names"] {, }])" : ""}]
+      lappend left_text [format "%s %d cells and %d row points, nearest unused up to %s%s" $kind $cells_lost $points_lost \
+        [expr {$farthest eq "none" ? "none left" : [format "%.1f um" [expr {double($farthest) / $dbu}]]}] $names]
+    }
+    if {[llength $intact]} {
+      lappend left_text "[join $intact {, }] in reach everywhere"
+    }
+    puts [format "NOTE spare_reach_left: beyond %.1f um of an unused spare of the kind: %s" \
+      [expr {double($reach) / $dbu}] [join $left_text "; "]]
+  }
 }
 
 # ROUTING LAYERS
