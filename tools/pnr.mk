@@ -275,3 +275,41 @@ pnr-check-plan: $(PNR_DIR)/floorplan.def $(PNR_PLAN_DEF)
 pnr-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects $(PNR_DIR)/stamps \
 	  $(PNR_DIR)/*.def $(PNR_DIR)/*.png $(PNR_DIR)/*.log
+
+# FENCE CHANGE, RELEASE 1.3
+# A metal-only change on the 1.2 ECO layout in a flow variant of its own: the
+# first session adds the drain term with spare gates and routes the touched
+# nets on FENCE_LAYERS with every other wire held, the second splices them
+# into the 1.2 DEF and writes the results and the timing of the changed nets.
+# Both run on a fixed thread count. The 1.2 layout and the patched netlist
+# are not rebuilt by these rules.
+PNR_FENCE_RESULTS := $(PNR_DIR)/results/asap7/tile_router/fence
+PNR_FENCE_LOGS := $(PNR_DIR)/logs/asap7/tile_router/fence
+PNR_FENCE_REPORTS := $(PNR_DIR)/reports/asap7/tile_router/fence
+PNR_FENCE_START := $(PNR_RESULTS)/7_eco
+PNR_FENCE_THREADS := 4
+# The plan's layers and reaches (doc/plan.rst, Fence change)
+PNR_FENCE_SETTINGS := FENCE_LAYERS=M2-M4 FENCE_REACH_UM=16 FENCE_HOP_UM=40 FENCE_TAP_UM=22
+PNR_FENCE_MAKE = $(PNR_MAKE) NUM_CORES=$(PNR_FENCE_THREADS) FLOW_VARIANT=fence \
+  FENCE_START=$(PNR_FENCE_START) $(PNR_FENCE_SETTINGS)
+
+$(PNR_FENCE_RESULTS)/8_fence.def: $(PNR_FENCE_START).def $(PNR_FENCE_START).keep $(PNR_FENCE_START).spef \
+    $(PNR_FLOW)/fence_eco.tcl $(PNR_FLOW)/fence_patch.tcl $(PNR_FLOW)/fence_finish.tcl \
+    $(PNR_FLOW)/eco_timing.tcl $(PNR_FLOW)/spare_keep.tcl
+	@mkdir -p $(PNR_FENCE_RESULTS) $(PNR_FENCE_LOGS) $(PNR_FENCE_REPORTS)
+	$(PNR_FENCE_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/fence_eco.tcl RUN_LOG_NAME_STEM=8_fence_route > /dev/null \
+	  || { grep -e '^Error' -e 'ERROR' $(PNR_FENCE_LOGS)/8_fence_route.log; exit 1; }
+	$(PNR_FENCE_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/fence_finish.tcl RUN_LOG_NAME_STEM=8_fence_finish > /dev/null \
+	  || { grep -e '^Error' -e 'ERROR' $(PNR_FENCE_LOGS)/8_fence_finish.log; exit 1; }
+	@grep -h '^Fence change: \(spare\|in\|[0-9]\)' $(PNR_FENCE_LOGS)/8_fence_route.log $(PNR_FENCE_LOGS)/8_fence_finish.log
+	@grep -E '^(After|  (slow|fast))' $(PNR_FENCE_REPORTS)/8_fence.rpt
+
+$(PNR_FENCE_RESULTS)/8_fence.gds: $(PNR_FENCE_RESULTS)/8_fence.def
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=tile_router -rd in_def=$< \
+	  -rd in_files="$(PNR_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(PNR_DIR)/objects/asap7/tile_router/base/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_FENCE_LOGS)/8_fence_merge.log 2>&1
+	python3 $(PNR_PROJECT)/scripts/gds_clear_dates.py $@
+
+.PHONY: pnr-fence
+pnr-fence: $(PNR_FENCE_RESULTS)/8_fence.gds

@@ -1,6 +1,6 @@
 # PATHS
 set root [file dirname [file dirname [file normalize [info script]]]]
-lassign $argv out_dir threads
+lassign $argv out_dir threads rtl_dir
 if {$out_dir eq ""} {
     set out_dir [file join $root build synth]
 }
@@ -46,7 +46,11 @@ read_lef [file join $lef_dir fakeregfile_128x64.lef]
 set_dont_use {*xp*_ASAP7_75t_* FAx1_* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF*}
 
 # DESIGN
-set sources [lsort [glob [file join $root rtl *.sv]]]
+# The third argument names another RTL folder, such as a patched copy.
+if {$rtl_dir eq ""} {
+    set rtl_dir [file join $root rtl]
+}
+set sources [lsort [glob [file join $rtl_dir *.sv]]]
 set packages [lsearch -all -inline -glob $sources *_pkg.sv]
 set modules [lsearch -all -inline -not -glob $sources *_pkg.sv]
 read_rtl -top tile_router {*}$packages {*}$modules
