@@ -1,6 +1,6 @@
 HANDOFF_DIR ?= $(PNR_PROJECT)/build/handoff
-HANDOFF_LAYOUT := $(PNR_RESULTS)/7_eco
-HANDOFF_LOG_STEM := 9_handoff
+HANDOFF_LAYOUT ?= $(PNR_RESULTS)/7_eco
+HANDOFF_LOG_STEM ?= 9_handoff
 
 # LAYOUT INPUTS
 # The hand-off is written from the ECO layout as it stands in the build,
@@ -10,7 +10,7 @@ HANDOFF_LOG_STEM := 9_handoff
 # content stands in for them.
 HANDOFF_INPUTS := $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).gds $(HANDOFF_LAYOUT).v \
   $(HANDOFF_LAYOUT).spef $(wildcard $(PNR_PROJECT)/constraints/*)
-HANDOFF_STAMP := $(PNR_DIR)/stamps/handoff_inputs
+HANDOFF_STAMP ?= $(PNR_DIR)/stamps/handoff_inputs
 
 .PHONY: handoff-force
 handoff-force:
@@ -29,7 +29,7 @@ $(HANDOFF_STAMP): handoff-force
 # $(1) file, $(2) and $(3) the format's comment marks, $(4) the script
 define handoff_head
 sed -i '1{/generated-by/d}' $(1)
-sed -i '1i $(2)generated-by: make handoff, $(4), from 7_eco.odb$(3)' $(1)
+sed -i '1i $(2)generated-by: make handoff, $(4), from $(notdir $(HANDOFF_LAYOUT)).odb$(3)' $(1)
 endef
 
 # The view sessions' output goes to their logs, and the end of a log to the
@@ -37,7 +37,7 @@ endef
 # $(1) script under flow/, $(2) log name, $(3) further variables
 define handoff_run
 $(PNR_MAKE) run RUN_SCRIPT=$(PNR_FLOW)/$(1) RUN_LOG_NAME_STEM=$(HANDOFF_LOG_STEM)_$(2) \
-  VIEWS_DIR=$(HANDOFF_DIR) $(3) > /dev/null || { tail -20 $(PNR_LOGS)/$(HANDOFF_LOG_STEM)_$(2).log; exit 1; }
+  VIEWS_DIR=$(HANDOFF_DIR) VIEW_LAYOUT=$(HANDOFF_LAYOUT) $(3) > /dev/null || { tail -20 $(PNR_LOGS)/$(HANDOFF_LOG_STEM)_$(2).log; exit 1; }
 endef
 
 # ABSTRACT AND PIN MAP

@@ -13,7 +13,7 @@ BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=config tes
 
 comma := ,
 
-.PHONY: model-test cases bench bench-build xcheck
+.PHONY: model-test cases bench bench-build xcheck xcheck-netlist
 
 # REFERENCE MODEL
 model-test:
@@ -56,3 +56,21 @@ xcheck: $(SIM_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv
 	  > $(SIM_DIR)/xcheck.log 2>&1); \
 	  status=$$?; cat $(SIM_DIR)/xcheck.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_DIR)/xcheck.log; then exit 1; fi
+
+# FOUR-STATE RESET CHECK ON A NETLIST
+# The same bench on a layout's netlist, with the cell and clock gate models
+# that the scan shift check writes (make scan-shift with the same netlist).
+XCHECK_NETLIST ?=
+XCHECK_MODELS ?=
+XCHECK_DIR ?= $(SIM_DIR)/xcheck_netlist
+
+xcheck-netlist:
+	@for file in $(XCHECK_NETLIST) $(XCHECK_MODELS); do \
+	  test -f $$file || { echo "xcheck-netlist: no $$file"; exit 1; }; done
+	@test -n "$(XCHECK_NETLIST)" || { echo "xcheck-netlist: XCHECK_NETLIST is not set"; exit 1; }
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_NETLIST) $(XCHECK_MODELS) $(SIM_MODELS) tb/$(XCHECK_TOP).sv > $(XCHECK_DIR)/files.f
+	(ulimit -f 65536; timeout 600 poppy sim -f $(XCHECK_DIR)/files.f --top $(XCHECK_TOP) --timescale 1ns/1ps --seed 1 \
+	  > $(XCHECK_DIR)/sim.log 2>&1); \
+	  status=$$?; grep -v '^- ' $(XCHECK_DIR)/sim.log | tail -5; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log; then exit 1; fi
