@@ -80,7 +80,7 @@ HANDOFF_FILES := tile_router.gds tile_router.v tile_router.lef tile_router_pins.
 HANDOFF_COMMITTED := tile_router.lef tile_router_pins.rpt tile_router_func.sdc tile_router_shift.sdc \
   tile_router_slow.lib tile_router_fast.lib tile_router_shift_slow.lib tile_router_shift_fast.lib \
   tile_router_clock_layers.rpt tile_router_manifest.txt
-SIGNOFF_RUN := build/signoff/tile_router
+SIGNOFF_RUN ?= build/signoff/tile_router
 
 .PHONY: handoff handoff-views handoff-update
 
@@ -103,6 +103,63 @@ handoff: handoff-views
 handoff-update: handoff-views
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
+
+# RELEASE 1.3
+# make signoff-fence rebuilds the 1.2 layout from this commit, applies the fence change in metal
+# (make pnr-fence) and signs off the 1.3 layout with its own configuration, after the project's
+# own checks on it. Its hand-off goes to build/handoff_fence, and the small views are committed
+# in handoff/1.3, so that those of release 1.2 stay as they were.
+FENCE_CONFIG := signoff/tile_router_fence.toml
+FENCE_LAYOUT := $(PNR_FENCE_RESULTS)/8_fence
+FENCE_HANDOFF_DIR := $(PNR_PROJECT)/build/handoff_fence
+FENCE_SIGNOFF_RUN := build/signoff/tile_router-fence
+FENCE_CHECKS := CHECKS_NETLIST=$(FENCE_LAYOUT).v CHECKS_ODB=$(FENCE_LAYOUT).odb \
+  CHECKS_SPEF=$(FENCE_LAYOUT).spef CHECKS_DIR=$(PNR_PROJECT)/build/own_fence
+FENCE_HANDOFF := HANDOFF_DIR=$(FENCE_HANDOFF_DIR) HANDOFF_LAYOUT=$(FENCE_LAYOUT) \
+  HANDOFF_STAMP=$(PNR_DIR)/stamps/handoff_fence_inputs HANDOFF_LOG_STEM=9_handoff_fence \
+  SIGNOFF_RUN=$(FENCE_SIGNOFF_RUN)
+# For example --release
+FENCE_SIGNOFF_ARGS ?=
+
+.PHONY: signoff-fence fence-checks handoff-fence handoff-fence-views handoff-fence-update fence-pins
+
+signoff-fence: synth pnr-eco eco-sources synth-fence pnr-fence
+	$(MAKE) --no-print-directory fence-checks
+	$(MAKE) --no-print-directory handoff-fence-views
+	signoff run $(FENCE_CONFIG) $(FENCE_SIGNOFF_ARGS)
+
+# The own checks of release 1.2, on the 1.3 layout and netlists: scan shift, clock tree and
+# clock layers, the four-state check of the netlist, equal registers of the patched netlist,
+# the SLVT share and the plan check with the spares that the change used.
+fence-checks:
+	$(MAKE) --no-print-directory own-checks $(FENCE_CHECKS)
+	@if $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FENCE_LAYOUT).v \
+	    XCHECK_MODELS="build/own_fence/scan_shift/cells.v build/own_fence/scan_shift/clock_gates.v"; then \
+	  if grep -q '^xcheck_netlist ' signoff/pending; then \
+	    echo "FAIL xcheck_netlist: passes, but signoff/pending still lists it"; exit 1; fi; \
+	elif grep -q '^xcheck_netlist ' signoff/pending; then \
+	  echo "OPEN xcheck_netlist: $$(sed -n 's/^xcheck_netlist  *//p' signoff/pending)"; \
+	else exit 1; fi
+	$(MAKE) --no-print-directory equal-registers EQUAL_REGISTERS_NETLIST=$(FENCE_SYNTH_DIR)/tile_router.v
+	$(MAKE) --no-print-directory slvt NETLIST=$(FENCE_LAYOUT).v
+	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FENCE_LAYOUT).def
+
+handoff-fence-views:
+	$(MAKE) --no-print-directory handoff-views $(FENCE_HANDOFF)
+	$(MAKE) --no-print-directory fence-pins
+
+# The change moves no pin: the pin report of 1.3 equals that of 1.2 below its first line,
+# which names the layout it was written from.
+fence-pins:
+	tail -n +2 handoff/tile_router_pins.rpt | cmp - <(tail -n +2 $(FENCE_HANDOFF_DIR)/tile_router_pins.rpt) \
+	  && echo "fence pins: the 1.3 pin report equals the 1.2 one"
+
+handoff-fence: handoff-fence-views
+	$(MAKE) --no-print-directory handoff $(FENCE_HANDOFF)
+
+handoff-fence-update: handoff-fence-views
+	mkdir -p handoff/1.3
+	cp $(addprefix $(FENCE_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.3/
 
 # TIMING MODEL CHECK
 # Each model is timed as a black box under the hand-off constraints of its
