@@ -17,8 +17,10 @@ test: model-test bench xcheck
 # CONTINUOUS INTEGRATION
 ci: ci-function ci-layout
 
-ci-function: model-test
+# The release 1.3 bench runs on the patched RTL, patches applied to a copy.
+ci-function: model-test eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run $(FENCE_CONFIG) --only design,bench --out build/signoff_ci_fence
 
 # The layout path stops at global placement, where the scan chains are stitched. Its netlist is
 # proved equal to the RTL, and its DEF holds the constraints and taps to the specification.
@@ -26,10 +28,10 @@ ci-layout: synth pnr-global-place pnr-check-plan
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/global_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def --out build/signoff_early
 
-# Make stops at the first step that fails, so reaching this line means that all six passed.
+# Make stops at the first step that fails, so reaching this line means that all seven passed.
 ci: ci-summary
 ci-summary: ci-function ci-layout
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # SIGN-OFF
 # The ECO layout is the one signed off and handed off.
