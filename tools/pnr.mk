@@ -313,3 +313,17 @@ $(PNR_FENCE_RESULTS)/8_fence.gds: $(PNR_FENCE_RESULTS)/8_fence.def
 
 .PHONY: pnr-fence
 pnr-fence: $(PNR_FENCE_RESULTS)/8_fence.gds
+
+# The wires of the fence change alone over the placed 1.3 layout, at the
+# width of the routed picture and reduced to 128 colours as it is.
+$(PNR_DIR)/fence.png: $(PNR_FENCE_RESULTS)/8_fence.def $(PNR_FLOW)/fence_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< NETS_FILE=$(PNR_FENCE_RESULTS)/fence_nets.txt \
+	  PNG_FILE=$(@:.png=_full.png) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_init -threads $(PICTURE_THREADS) -exit $(PNR_FLOW)/fence_picture.tcl > $@.log 2>&1
+	MAGICK_THREAD_LIMIT=$(PICTURE_THREADS) magick $(@:.png=_full.png) -alpha off +dither -colors 128 \
+	  -define png:compression-level=9 PNG8:$@
+	rm $(@:.png=_full.png)
+	$(picture_size_check)
+
+.PHONY: pnr-fence-picture
+pnr-fence-picture: $(PNR_DIR)/fence.png
