@@ -170,3 +170,53 @@ requirements. Each check named in the last column was seen to fail on the earlie
      - Every file is read through zlib or gzip, a file that cannot be read stops the session, and
        synthesis gets the figure from make and refuses an SDC line that fails.
      - the grade script on a truncated copy of one file (runs/checks.rst)
+
+Review of the fence change (release 1.3)
+----------------------------------------
+
+One reader who had no part in the change read the requirements, the plan's fence section and the
+release 1.2 RTL and documents. The drain terms were found complete when nothing is registered, and a
+fence behind a configuration, back-to-back fences and a fence in the first cycle after reset were
+traced and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With every die disabled, a one-window primitive accepted at edge X and a fence at X + 3
+       drain when the primitive leaves the die split, and ``setup_ready`` returns at X + 9, six
+       cycles after the fence (nine for five windows), so a bound counted from the fence fails.
+     - serious
+     - The bound counts from the drain edge, which the interface note defines, not from the fence
+       or the last transfer.
+     - ``test=fence``: fences behind record-less primitives of 1, 20 and 1024 windows, every die
+       disabled and no tile covered, on RTL and both netlists
+   * - F2
+     - With ``die0_ready`` low, a ten-window primitive's last record (write at c, read issue at
+       c + 1, read in flight at c + 2, head valid from c + 3) is in the buffer when a registered
+       head valid still reads 0, and the fence is released early.
+     - serious
+     - At most one register stage on the drain term, and only on a whole per-die term or on the
+       combined east term. The layout has none.
+     - ``test=fence``: last records after empty windows into a stalled die, and the check that no
+       packet behind a fence is accepted while an earlier record is in the router
+   * - F3
+     - A gate on ``setup_ready``'s D input lands on the admission path, the worst in every
+       synthesis, and a metal change can neither resize nor change Vt.
+     - serious
+     - ``setup_ready``'s D input and output path are left alone; the fence waits in the input
+       buffer through ``in_valid``'s next state.
+     - runs/fence-1.rst: setup slack at SS of every path through a changed net, before and after
+   * - F4
+     - A spare flip-flop moved to an ungated leaf breaks hold on its scan links, which are stitched by
+       leaf and hold at +5.4 ps at FF, with no delay cell among the spares.
+     - serious
+     - No flip-flop is added or used, so the clock tree and chains stay frozen.
+     - sign-off ``frozen`` with ``clock_tree`` kept, shift-mode hold at FF in the 1.3 sign-off
+       (runs/release-1.3.rst)

@@ -9,7 +9,8 @@ that made it (run record *Sign-off run 7*), and model-5 the timing model check o
 (run record *Timing model check*). The release run of 1.2 (commit daa1515) rebuilt that layout file
 for file (run record *Release 1.2*). Releases 1.0 (commit 44afeca) and 1.1 (commit 49b0443) had the
 same outline, pins and grid; their figures are in the run records *Release 1.0* and *Release 1.1*.
-The abstract and the pin map of 1.2 are those of 1.1 byte for byte.
+The abstract and the pin map of 1.2 are those of 1.1 byte for byte. Release 1.3 adds the fence in
+metal on the 1.2 layout; its views and figures are in the section Release 1.3 below.
 
 Hand-off files
 --------------
@@ -374,6 +375,46 @@ QN already drives the next flip-flop's scan input, which stays; a change adds it
 to QN, drives D, and, where the function needs another clock than that leaf's, moves the clock pin
 to a leaf in the same region. ``scan_en`` opens every clock gate in shift, so the chains shift
 through the spares as they are.
+
+Release 1.3: fence
+------------------
+
+Release 1.3 adds the fence packet (interface note, Packets, Fence): a packet of kind 2 holds
+``setup_ready`` at 0 until every record of the packets sent before it has left the router, and
+``setup_ready`` is 1 again at most 4 cycles after that drain edge (2 in this layout). Primitive setup
+sends one before it reprograms a die's adapter, switches context or powers a die down. Nothing else
+changes at the ports, so a stream without fences keeps the latency and throughput of release 1.2.
+
+The change is made in metal on the release 1.2 layout (plan note, section Fence change), and signed
+off with ``signoff/tile_router_fence.toml``; ``make signoff-fence`` builds the 1.2 layout from the
+release commit, applies it and runs that configuration. Its hand-off goes to
+``build/handoff_fence`` (``make handoff-fence``) with the file names of the table above, and its
+small views are committed in ``handoff/1.3``; those of release 1.2 stay in ``handoff/``.
+
+- Masks. M1, V1, M2, V2, M3, V3 and M4 change; M1 only where new V1 vias land on cell pins. The base
+  layers, V4 to V8 and M5 to M9 are those of release 1.2, as the sign-off's frozen check holds, with
+  the pins, their order, the outline and the clock tree.
+- Cells. No cell is added, removed, moved or resized (frozen check of release-1.3). 39 spares in 20
+  groups take a function, listed in the plan note with their nets and named ``used`` in
+  ``8_fence.keep``; the other 411 spares and all 45 tie cells are held as in release 1.2.
+- Nets. 81 nets are routed again: 39 new nets (``fence_*``), the 21 nets that the drain term taps,
+  the one net (``_3796_``) that leaves the AO32 of ``in_valid``, and the tie nets of the 20 groups.
+  Wire length grows by 774 um to 178,402 um, and vias by 389 to 295,565.
+- Pins and abstract. The LEF, the pin report, the SDCs and the clock-layer report equal release
+  1.2's below their first line, which names the layout they were written from. The Liberty models
+  are written again from the 1.3 layout; their port timing agrees with the flat block within
+  0.67 ps in both modes at both corners (model check of release-1.3).
+- Timing. The drain path from die 0's write enable and read issue to ``in_valid`` meets setup at SS
+  by 70 ps on the flow's extraction, and ``setup_ready``'s paths are untouched. Sign-off gives the
+  layout +26.2 ps setup at SS and +5.4 ps hold at FF in both modes, as release 1.2. The paths through
+  every changed net are listed in the plan note, before and after.
+
+Spare cells that remain. The 411 unused spares still give every cell a spare of each kind within
+16 um as placed, but counting only unused ones, some cells now have the nearest spare of a kind
+farther away: for ``buf`` 6,280 cells up to 47.9 um, for ``nor2`` 3,177 up to 29.2 um, ``nand2``
+2,002 up to 26.5 um, ``aoi21`` 1,688, ``ao22`` 1,338 and ``oai21`` 935 up to 25.9 um (plan check,
+``spare_reach_left``, on the 1.3 DEF). ``inv``, ``xor2`` and ``flop`` are in reach everywhere. A
+later change starts from the 1.3 database of the release commit.
 
 Queue macros
 ------------

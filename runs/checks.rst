@@ -115,6 +115,45 @@ The bad inputs were made in scratch folders and are not kept.
        45 classes)``, exit 1 (see Equal registers below); ``EQUAL REGISTERS FAIL: the check could
        not run (netlist: line 17: expected ,, found '.')``; ``... (netlist: no registers)``
 
+   * - bench, fence run (release 1.3 patch)
+     - scratch copies of the patched RTL: a fence never held; the output-buffer term of die 2 left
+       out; the read-in-flight term of die 1 left out; the pipeline term left out; a die counted
+       empty during a transfer; the fence released one cycle early; released after d + 5 and
+       after d + 6; kind 3 held like a fence
+     - ``setup_ready is 1 after edge 32, but die 0 still holds 9 records from before the fence of
+       command 7, and command 8 is accepted``; ``... die 2 still holds 32 records ...``;
+       ``setup_ready is 1 after edge 6642, the fence of command 368 was accepted at edge 6632 and
+       drains at edge 6642``; ``... die 0 still holds 3 records ...``; ``... die 0 still holds 29
+       records ...``; ``setup_ready is 1 after edge 42, ... drains at edge 42``; ``setup_ready still 0
+       after edge 46, 4 cycles after the drain edge 42``; ``west port stopped for 210 cycles (at
+       most 8 allowed)``, BENCH FAIL on each. Releases after d + 1 and d + 4 pass, as allowed, and
+       so does a drain term without the write enables, which changes nothing at the ports (a write
+       always follows one at the edge before, whose record is still in the queue)
+   * - plan check, used spares (release 1.3)
+     - copies of the 1.2 DEF and keep list with four spares of ``spare_x031_y36`` reconnected and
+       listed as ``used``, then one edit each: a used NOR2 whose output drives nothing; a used spare
+       still listed as ``cell``; ``used _5310_``; an unused XOR2 moved off the tie net with no
+       ``used`` line; a used flip-flop whose QN drives only its chain; the group's tie cell listed as
+       used; a used output on a net that another cell drives; a used input left open; the tie net
+       removed while a spare of the group is unused
+     - ``FAIL spare_used: ... {spare_x031_y36_nor2_0/Y drives nothing}``; ``... {spare_x031_y36_nand2_0 is
+       still dont_touch}``; ``... {_5310_ is not a spare of the plan}``; ``FAIL spare_kinds: ...
+       {spare_x031_y36_xor2_0/A is not on spare_x031_y36_low}``; ``... {spare_x031_y36_flop_0/QN drives
+       nothing}``; ``... {spare_x031_y36_tie is not a spare of the plan}``; ``... {spare_x031_y36_nor2_0/Y
+       shares _3857_ with another driver}``; ``... {spare_x031_y36_nand2_0/B is open}``; ``FAIL
+       spare_kinds: ... {spare_x031_y36: no tie net spare_x031_y36_low}``, exit 1 on each; the 1.2
+       layout's output is unchanged byte for byte
+   * - fence change, reach of its nets
+     - a tap limit of 20 um (``FENCE_TAP_UM``) on fence-5's table
+     - ``fence change: nets beyond their driver's reach: _3620_ 20.5 um``, the session stopped
+   * - fence pins (1.3 pin report against 1.2's)
+     - a copy of the 1.3 pin report with the span of the die 1 band moved
+     - ``/dev/fd/63 differ: byte 264, line 4``, exit 2 from make
+   * - four-state check on a netlist
+     - the release 1.3 and 1.2 netlists, with the bench's unknown ``scan_en`` at the first reset edge
+     - ``XCHECK FAIL 1 cycles with an unknown control output``, exit 1: a real miss, open in
+       ``signoff/pending`` (run record Fence change in metal)
+
 Surviving mutants
 -----------------
 
