@@ -323,3 +323,43 @@ Liberty and are estimates.
      - 0 deck markers
      - layout equal to signoff-7, file for file; SIGNOFF PASS
      - release-1.2.rst
+   * - fence-2, tree by place
+     - working build, before ea86a80
+     - fence change routed (flow variant ``fence``)
+     - -434.7 (drain path, flow's extraction without the platform's RC)
+     - -434.7
+     - +5.5 (FF)
+     - n/a
+     - 0 router violations, 82 slew misses
+     - 0 cells added, 29 spares used
+     - fence-1.rst
+   * - fence-6, table of the plan
+     - ea86a80
+     - fence change routed, results and GDS
+     - +22.0 (flow's extraction; drain path +70.3)
+     - 0
+     - +7.2 (FF)
+     - n/a
+     - 0 router violations, 0 slew misses
+     - 0 cells added, 39 spares used, 81 nets routed
+     - fence-1.rst
+   * - signoff-fence-2
+     - 152df53 (working build of ea86a80)
+     - sign-off of the 1.3 layout, ``--record``
+     - +26.2
+     - 0
+     - +5.4 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - 4,340.7 um2, frozen; SIGNOFF PASS
+     - fence-1.rst
+   * - model-6
+     - 152df53
+     - timing models of 1.3 against flat timing, both modes, SS and FF
+     - within 0.67 ps
+     - n/a
+     - within 0.32 ps
+     - n/a
+     - n/a
+     - four verdicts PASS
+     - fence-1.rst
