@@ -9,8 +9,9 @@ that made it (run record *Sign-off run 7*), and model-5 the timing model check o
 (run record *Timing model check*). The release run of 1.2 (commit daa1515) rebuilt that layout file
 for file (run record *Release 1.2*). Releases 1.0 (commit 44afeca) and 1.1 (commit 49b0443) had the
 same outline, pins and grid; their figures are in the run records *Release 1.0* and *Release 1.1*.
-The abstract and the pin map of 1.2 are those of 1.1 byte for byte. Release 1.3 adds the fence in
-metal on the 1.2 layout; its views and figures are in the section Release 1.3 below.
+The abstract and the pin map of 1.2 are those of 1.1 byte for byte. Release 1.3 (commit 7d32ed9,
+run record *Release 1.3*) adds the fence in metal on the 1.2 layout; its views and figures are in the
+section Release 1.3 below.
 
 Hand-off files
 --------------

@@ -603,9 +603,11 @@ lower (0.15 to 0.18 fF/um).
 
 Reach. An x1 spare drives 16 um (``SPARE_REACH``) and a BUFx2 40 um, planned as in the spare cells
 section above; every new net driven by an x1 gate is under 10 um, and the buffer hops are 17 to 52
-um with transitions of 40 to 71 ps. A tap is allowed 22 um: its net is driven by a cell of x1 or
-more that already drives it, and the branch adds at most about 4 fF. The session prints every branch
-and stops on one over its reach, and the timer checks every transition on the extracted wires.
+um with transitions of 40 to 71 ps. The table places the hops at most 40 um apart, centre to
+centre, and three came out longer as routed (43.7, 47.8 and 51.7 um, at 56, 68 and 52 ps). A tap is
+allowed 22 um: its net is driven by a cell of x1 or more that already drives it, and the branch adds
+at most about 4 fF. The session prints every branch and stops on one over its reach, and the timer
+checks every transition on the extracted wires.
 
 Timing. The worst path of the drain term, from die 0's write enable, meets setup at SS by 70 ps on
 the flow's extraction. The layout's worst setup and hold stay those of 1.2 (+22.0 ps setup at SS and

@@ -363,3 +363,14 @@ Liberty and are estimates.
      - n/a
      - four verdicts PASS
      - fence-1.rst
+   * - release-1.3
+     - 7d32ed9
+     - ``make signoff-fence`` from a clean checkout, ``--release`` on the same build, ``make
+       handoff-fence``, ``make model-check`` on the 1.3 views and ``make signoff`` of release 1.2
+     - +26.2
+     - 0
+     - +5.4 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layout equal to fence-6, file for file; SIGNOFF PASS for 1.3 and for 1.2
+     - release-1.3.rst
