@@ -124,5 +124,5 @@ Not checked, or open
 - The mutants drawn include four in the fence logic, all caught; the three survivors are those of
   release 1.2.
 - CI (``make ci``, with the fence bench on the patched RTL) passed through ``.ci/run`` with an empty
-  HOME in a fresh clone of fb1005e, in 3 minutes 20 seconds; the commits after it change documents,
-  the picture rule and tool notes only.
+  HOME in fresh clones of fb1005e (3 minutes 20 seconds) and of the record commit 5bc026e (3 minutes
+  30 seconds), ending ``ci: 7 passed, 0 failed``.
