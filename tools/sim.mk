@@ -49,13 +49,19 @@ bench: $(SIM_DIR)/obj/bench
 # FOUR-STATE RESET CHECK
 # Logs are capped in size because a run that goes wrong in four states can
 # print without end.
-xcheck: $(SIM_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv
-	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv > $(SIM_DIR)/xcheck.f
-	(ulimit -f 4096; timeout 300 poppy sim -f $(SIM_DIR)/xcheck.f --top $(XCHECK_TOP) --seed 1 \
-	  > $(SIM_DIR)/xcheck.log 2>&1); \
-	  status=$$?; cat $(SIM_DIR)/xcheck.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_DIR)/xcheck.log; then exit 1; fi
+# XCHECK_RTL_DIR points the check at another copy of the RTL, such as the patched one.
+XCHECK_RTL_DIR ?= rtl
+XCHECK_RTL = $(sort $(wildcard $(XCHECK_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
+XCHECK_RTL_LOG ?= $(SIM_DIR)/xcheck
+
+xcheck: $(XCHECK_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL in $(XCHECK_RTL_DIR)"; exit 1; }
+	mkdir -p $(dir $(XCHECK_RTL_LOG))
+	printf '%s\n' $(XCHECK_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv > $(XCHECK_RTL_LOG).f
+	(ulimit -f 4096; timeout 300 poppy sim -f $(XCHECK_RTL_LOG).f --top $(XCHECK_TOP) --seed 1 \
+	  > $(XCHECK_RTL_LOG).log 2>&1); \
+	  status=$$?; cat $(XCHECK_RTL_LOG).log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_RTL_LOG).log; then exit 1; fi
 
 # FOUR-STATE RESET CHECK ON A NETLIST
 # The same bench on a layout's netlist, with the cell and clock gate models
