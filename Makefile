@@ -44,11 +44,20 @@ SIGNOFF_ARGS ?=
 
 signoff: synth pnr-eco pnr-views xcheck
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory xcheck-1.2
 	$(MAKE) --no-print-directory equal-registers
 	$(MAKE) --no-print-directory slvt NETLIST=$(FINAL).v
 	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FINAL).def
 	$(MAKE) --no-print-directory handoff-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# FOUR-STATE RESET CHECK OF THE 1.2 NETLIST
+# Its cell models are those that the scan shift check writes for the same netlist.
+.PHONY: xcheck-1.2
+
+xcheck-1.2:
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FINAL).v XCHECK_DIR=build/tb/xcheck_1.2 \
+	  XCHECK_MODELS="build/own/scan_shift/cells.v build/own/scan_shift/clock_gates.v"
 
 # RELEASE 1.3 SOURCES
 # The fence change leaves rtl/, tb/, tests/cases/ and model/ as release 1.2 has them, so that make
@@ -131,17 +140,16 @@ signoff-fence: synth pnr-eco eco-sources synth-fence pnr-fence
 	signoff run $(FENCE_CONFIG) $(FENCE_SIGNOFF_ARGS)
 
 # The own checks of release 1.2, on the 1.3 layout and netlists: scan shift, clock tree and
-# clock layers, the four-state check of the netlist, equal registers of the patched netlist,
-# the SLVT share and the plan check with the spares that the change used.
+# clock layers, the four-state check of the patched RTL and of both netlists, equal registers
+# of the patched netlist, the SLVT share and the plan check with the spares that the change used.
+# The 1.2 netlist's cell models come from a scan shift run of its own.
 fence-checks:
 	$(MAKE) --no-print-directory own-checks $(FENCE_CHECKS)
-	@if $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FENCE_LAYOUT).v \
-	    XCHECK_MODELS="build/own_fence/scan_shift/cells.v build/own_fence/scan_shift/clock_gates.v"; then \
-	  if grep -q '^xcheck_netlist ' signoff/pending; then \
-	    echo "FAIL xcheck_netlist: passes, but signoff/pending still lists it"; exit 1; fi; \
-	elif grep -q '^xcheck_netlist ' signoff/pending; then \
-	  echo "OPEN xcheck_netlist: $$(sed -n 's/^xcheck_netlist  *//p' signoff/pending)"; \
-	else exit 1; fi
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_SOURCE_DIR)/rtl XCHECK_RTL_LOG=build/tb/xcheck_fence_rtl
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory xcheck-1.2
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FENCE_LAYOUT).v XCHECK_DIR=build/tb/xcheck_1.3 \
+	  XCHECK_MODELS="build/own_fence/scan_shift/cells.v build/own_fence/scan_shift/clock_gates.v"
 	$(MAKE) --no-print-directory equal-registers EQUAL_REGISTERS_NETLIST=$(FENCE_SYNTH_DIR)/tile_router.v
 	$(MAKE) --no-print-directory slvt NETLIST=$(FENCE_LAYOUT).v
 	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FENCE_LAYOUT).def

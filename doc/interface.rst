@@ -371,6 +371,10 @@ first after it at which ``rst_n`` is 1.
 - The first record that a die receives after a reset is always a descriptor's first record. A die must
   drop a primitive whose descriptor or masks are incomplete when its stream ends.
 - ``dieN_data`` is not reset. It holds its last value, or is unknown until the first record.
+- A functional reset is functional mode, so ``scan_en`` must be 0 through it, from before edge r, as
+  the chip's test controller holds it. The reset stages and every other register are scan flip-flops,
+  and with ``scan_en`` unknown at edge r they would capture an unknown there, so the rules above
+  hold only from the first reset that starts with ``scan_en`` at 0.
 - A fence that is still waiting is lost with the other packets, so after edge h + 1 the router is idle
   and ``setup_ready`` follows the rules above.
 

@@ -77,16 +77,16 @@ module tile_router_xcheck_tb;
     $fclose(handle);
     $readmemh("tests/cases/workload.cmd.hex", commands);
 
-    // Only clk and rst_n are known until the first reset edge.
+    // The test controller holds scan_en low through a functional reset, from before its first
+    // edge. Every other input but clk and rst_n stays unknown until that edge.
     rst_n = 1'b0;
-    scan_en = 1'bx;
+    scan_en = 1'b0;
     scan_in = 'x;
     setup_valid = 1'bx;
     setup_data = 'x;
     die_ready = 'x;
     @(posedge clk);
     #0.25;
-    scan_en = 1'b0;
     setup_valid = 1'b0;
     die_ready = '0;
     repeat (RESET_CYCLES) @(posedge clk);
