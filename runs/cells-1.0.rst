@@ -13,8 +13,10 @@ Run
 
 classes-1.0 ran ``scripts/cell_classes.tcl`` in openroad on 4 threads, in about a minute::
 
-    make cell-classes CELL_CLASSES_BUILD=/var/cache/tile_router/release \
-      CELL_CLASSES_DIR=/var/cache/tile_router/ha_classes/run
+    make cell-classes CELL_CLASSES_BUILD=RELEASE_BUILD CELL_CLASSES_DIR=RUN_FOLDER
+
+with ``RELEASE_BUILD`` the build folder of the release-1.0 clone and ``RUN_FOLDER`` an empty folder
+outside it.
 
 The script reads the routed DEF and checks it against the ECO netlist cell for cell. It compares
 instance names with the synthesized netlist, times the hold paths with the sign-off constraints

@@ -150,9 +150,11 @@ The bad inputs were made in scratch folders and are not kept.
      - a copy of the 1.3 pin report with the span of the die 1 band moved
      - ``/dev/fd/63 differ: byte 264, line 4``, exit 2 from make
    * - four-state check on a netlist
-     - the release 1.3 and 1.2 netlists, with the bench's unknown ``scan_en`` at the first reset edge
-     - ``XCHECK FAIL 1 cycles with an unknown control output``, exit 1: a real miss, open in
-       ``signoff/pending`` (run record Fence change in metal)
+     - the release 1.3 netlist with the bench as it stood at 3e6b2e6, which left ``scan_en`` unknown
+       at the first reset edge (the 1.2 netlist failed the same way)
+     - ``cycle 3: setup_ready x die_valid xxxx scan_out 0000`` and ``XCHECK FAIL 1 cycles with an
+       unknown control output``, exit 1. From 17532cb the bench holds ``scan_en`` at 0 from time
+       zero, and the check passes on the RTL and both netlists (run xcheck-1)
 
 Surviving mutants
 -----------------

@@ -8,7 +8,7 @@ with 39 of its spare cells (``doc/plan.rst``, Fence change), and leaves ``rtl/``
 Release run
 -----------
 
-We cloned 7d32ed9 into ``/work/rel13`` with ``build`` linked to an empty folder, and ran, with nothing
+We cloned 7d32ed9 into a fresh folder with ``build`` linked to an empty one, and ran, with nothing
 on the command line:
 
 - ``make signoff-fence``, which synthesized the RTL, built the 1.2 layout with its ECO, applied the
@@ -117,9 +117,14 @@ signoff-fence-2), and its ``7_eco.gds`` that of release 1.2. The own checks prin
 Not checked, or open
 --------------------
 
-- The four-state check of the netlist fails for one cycle after edge r + 1 on the 1.3 and 1.2
-  netlists alike, because the bench leaves ``scan_en`` unknown at the first reset edge; it stands in
-  ``signoff/pending`` (run record Fence change in metal).
+- In this run the four-state check of the netlist failed for one cycle after edge r + 1 on the 1.3
+  and 1.2 netlists alike, because the bench left ``scan_en`` unknown at the first reset edge. The
+  interface requires ``scan_en`` at 0 through a functional reset, and from commit 17532cb the bench
+  drives it so from time zero. Run xcheck-1, a clean checkout of 17532cb, then passed the check on
+  the patched RTL and on the 1.2 and 1.3 netlists in ``make signoff-fence`` (SIGNOFF PASS, 31
+  passed), and on the RTL and the 1.2 netlist in ``make signoff`` (SIGNOFF PASS, 30 passed). The
+  1.3 layout, its views and its hand-off are those of this run; the check reads them and changes
+  none.
 - The 1.3 layout is one run on one seed, and the gate table was placed by hand.
 - The mutants drawn include four in the fence logic, all caught; the three survivors are those of
   release 1.2.

@@ -374,3 +374,14 @@ Liberty and are estimates.
      - 0 deck markers beyond a stock block's
      - layout equal to fence-6, file for file; SIGNOFF PASS for 1.3 and for 1.2
      - release-1.3.rst
+   * - xcheck-1
+     - 17532cb
+     - ``make signoff-fence`` then ``make signoff`` from a clean checkout, with the four-state check
+       on the patched RTL and the 1.2 and 1.3 netlists
+     - +26.2
+     - 0
+     - +5.4 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - SIGNOFF PASS for 1.3 (31) and 1.2 (30); ``XCHECK PASS`` on all three
+     - release-1.3.rst
