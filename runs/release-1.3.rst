@@ -124,7 +124,8 @@ Not checked, or open
   the patched RTL and on the 1.2 and 1.3 netlists in ``make signoff-fence`` (SIGNOFF PASS, 31
   passed), and on the RTL and the 1.2 netlist in ``make signoff`` (SIGNOFF PASS, 30 passed). The
   1.3 layout, its views and its hand-off are those of this run; the check reads them and changes
-  none.
+  none. ``.ci/run`` with an empty HOME passed on the record commit b070254 in 185 seconds
+  (``ci: 7 passed, 0 failed``).
 - The 1.3 layout is one run on one seed, and the gate table was placed by hand.
 - The mutants drawn include four in the fence logic, all caught; the three survivors are those of
   release 1.2.
