@@ -1,6 +1,9 @@
 HANDOFF_DIR ?= $(PNR_PROJECT)/build/handoff
 HANDOFF_LAYOUT ?= $(PNR_RESULTS)/7_eco
 HANDOFF_LOG_STEM ?= 9_handoff
+# A speed grade has its own functional constraints.
+HANDOFF_SDC_func ?= $(PNR_PROJECT)/constraints/func.sdc
+HANDOFF_SDC_shift ?= $(PNR_PROJECT)/constraints/shift.sdc
 
 # LAYOUT INPUTS
 # The hand-off is written from the ECO layout as it stands in the build,
@@ -51,7 +54,7 @@ $(HANDOFF_DIR)/tile_router_pins.rpt: $(HANDOFF_DIR)/tile_router.lef
 
 # CONSTRAINTS
 $(HANDOFF_DIR)/tile_router_%.sdc: $(HANDOFF_STAMP) $(PNR_FLOW)/views_constraints.tcl
-	$(call handoff_run,views_constraints.tcl,$*,VIEW_MODE=$* VIEW_SDC=$(PNR_PROJECT)/constraints/$*.sdc)
+	$(call handoff_run,views_constraints.tcl,$*,VIEW_MODE=$* VIEW_SDC=$(HANDOFF_SDC_$*))
 	$(call handoff_head,$@,# ,,flow/views_constraints.tcl $* mode)
 
 # TIMING MODELS AND PARASITICS

@@ -8,6 +8,9 @@ PNR_THREADS ?= 8
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/tile_router.v
 PNR_SDC ?= $(PNR_PROJECT)/constraints/func.sdc
 PNR_DIR ?= $(PNR_PROJECT)/build/flow
+# A speed grade points the flow at its own settings, which include the base ones.
+PNR_CONFIG ?= $(PNR_PROJECT)/flow/config.mk
+PNR_CONFIG_FILES ?= $(PNR_CONFIG)
 
 PNR_FLOW := $(PNR_PROJECT)/flow
 PNR_RESULTS := $(PNR_DIR)/results/asap7/tile_router/base
@@ -36,7 +39,7 @@ PNR_GLOBAL_ROUTE_HOOK := $(PNR_PROJECT)/tools/clock_routing.tcl
 # reads the project's constraints are staged as 1_2_yosys.v and .sdc, and -o
 # keeps make from rebuilding them.
 PNR_MAKE = $(MAKE) --no-print-directory -C $(PNR_DIR) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PNR_FLOW)/config.mk WORK_HOME=$(PNR_DIR) \
+  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
   CTS_ARGS="$(PNR_CTS_ARGS)" CTS_HOLD_ARGS="$(PNR_CTS_HOLD_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(PNR_GLOBAL_ROUTE_HOOK) \
@@ -49,7 +52,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -C $(PNR_DIR) -f $(FLOW_HOME)/Makefile \
 PNR_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_report
 PNR_INPUTS_1_synth = $(PNR_NETLIST) $(PNR_SDC) $(wildcard $(PNR_PROJECT)/constraints/*.tcl) \
-  $(PNR_FLOW)/read_constraints.tcl $(PNR_FLOW)/config.mk
+  $(PNR_FLOW)/read_constraints.tcl $(PNR_CONFIG_FILES)
 PNR_INPUTS_2_1_floorplan = $(PNR_FLOW)/outline.tcl $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/scan_swap.tcl
 PNR_INPUTS_2_2_floorplan_macro = $(PNR_FLOW)/macros.tcl
 PNR_INPUTS_2_4_floorplan_pdn = $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/pdn_check.tcl $(PNR_FLOW)/upper_layer_rc.tcl
@@ -192,7 +195,7 @@ PNR_GDS := $(PNR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 # and writes the results (flow/eco_slew.tcl).
 $(PNR_RESULTS)/7_eco.def: $(PNR_RESULTS)/6_final.def $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl \
     $(PNR_FLOW)/eco_slew.tcl $(PNR_FLOW)/spare_keep.tcl $(PNR_FLOW)/clock_access.tcl $(PNR_FLOW)/clock_nets.tcl $(PNR_FLOW)/hold_repair.tcl \
-    $(PNR_FLOW)/vt_recovery.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_FLOW)/config.mk $(PNR_FLOW)/fastroute.tcl \
+    $(PNR_FLOW)/vt_recovery.tcl $(PNR_FLOW)/buffer_recovery.tcl $(PNR_CONFIG_FILES) $(PNR_FLOW)/fastroute.tcl \
     $(PNR_FLOW)/clock_report.tcl $(PNR_GLOBAL_ROUTE_HOOK)
 	$(PNR_MAKE) NUM_CORES=$(PNR_ECO_THREADS) run RUN_SCRIPT=$(PNR_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=7_eco REPORTS_DIR=$(PNR_ECO_REPORTS) ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
@@ -263,7 +266,7 @@ pnr-views: $(addprefix $(PNR_VIEWS)/,$(PNR_VIEW_FILES))
 # PLAN CHECK
 .PHONY: pnr-check-plan
 PNR_PLAN_DEF ?= $(PNR_DIR)/global_place.def
-PNR_PLAN_CHECK = LEF_FILES="$(PNR_LEFS)" FLOW_CONFIG=$(PNR_FLOW)/config.mk \
+PNR_PLAN_CHECK = LEF_FILES="$(PNR_LEFS)" FLOW_CONFIG="$(PNR_CONFIG_FILES)" \
   GRADE_SCRIPT=$(PNR_PROJECT)/constraints/grade.tcl $(OPENROAD) -no_init -exit $(PNR_PROJECT)/scripts/check_plan.tcl
 
 # The starting utilization is judged on the floorplan, the rest again on the layout.

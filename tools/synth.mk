@@ -117,3 +117,23 @@ $(FENCE_SYNTH_DIR)/tile_router.v: $(ROOT)/build/eco/src/applied $(CONSTRAINTS) $
 
 .PHONY: synth-fence
 synth-fence: $(FENCE_SYNTH_DIR)/tile_router.v
+
+# 1.1 GHZ GRADE NETLIST
+# The grade's copy of the sources (release 1.3 with the patches of eco/1100/),
+# synthesized to the grade's constraints.
+G1100_SYNTH_DIR := $(BUILD)/g1100/synth
+G1100_RTL := $(ROOT)/build/g1100/src/rtl
+G1100_SDC := $(ROOT)/constraints/func_1100.sdc
+
+$(G1100_SYNTH_DIR)/tile_router.v: $(ROOT)/build/g1100/src/applied $(CONSTRAINTS) $(G1100_SDC) $(ROOT)/tools/synth.tcl \
+    $(SYNTH_DIR)/kit_transition.txt
+	mkdir -p $(G1100_SYNTH_DIR)
+	rm -f $(G1100_SYNTH_DIR)/run.json
+	cd $(ROOT) && GRADE_KIT_TRANSITION_PS=$$(cat $(SYNTH_DIR)/kit_transition.txt) \
+	  gatesyn --run-record $(G1100_SYNTH_DIR)/run.json tools/synth.tcl $(G1100_SYNTH_DIR) $(THREADS) $(G1100_RTL) $(G1100_SDC) \
+	  2>&1 | tee $(G1100_SYNTH_DIR)/synth.log
+	@if grep -q 'SDC-002' $(G1100_SYNTH_DIR)/synth.log; then \
+	  echo "synth: constraints not applied"; grep 'SDC-002' $(G1100_SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
+
+.PHONY: synth-1100
+synth-1100: $(G1100_SYNTH_DIR)/tile_router.v

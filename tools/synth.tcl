@@ -1,6 +1,6 @@
 # PATHS
 set root [file dirname [file dirname [file normalize [info script]]]]
-lassign $argv out_dir threads rtl_dir
+lassign $argv out_dir threads rtl_dir sdc_file
 if {$out_dir eq ""} {
     set out_dir [file join $root build synth]
 }
@@ -68,7 +68,11 @@ if {![info exists ::env(GRADE_KIT_TRANSITION_PS)]} {
     error "synthesis: GRADE_KIT_TRANSITION_PS is not set"
 }
 set ::grade_kit_transition_ps $::env(GRADE_KIT_TRANSITION_PS)
-read_sdc -read_dir /opt/signoff [file join $root constraints func.sdc]
+# The fourth argument names a speed grade's constraints.
+if {$sdc_file eq ""} {
+    set sdc_file [file join $root constraints func.sdc]
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The port budgets count from the mean clock arrival at the registers. With a tree in the
 # estimate, inputs would gain its depth and outputs lose it, so the tree is left out.
