@@ -7,7 +7,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
 
-.PHONY: all test ci ci-function ci-layout ci-summary signoff
+.PHONY: all test ci ci-function ci-layout ci-1100 ci-summary signoff
 
 all: synth pnr-views pnr-pictures
 
@@ -15,7 +15,7 @@ all: synth pnr-views pnr-pictures
 test: model-test bench xcheck
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-1100
 
 # The release 1.3 bench runs on the patched RTL, patches applied to a copy.
 ci-function: model-test eco-sources
@@ -28,10 +28,17 @@ ci-layout: synth pnr-global-place pnr-check-plan
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/global_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def --out build/signoff_early
 
-# Make stops at the first step that fails, so reaching this line means that all seven passed.
+# The 1.1 GHz grade: its design and bench on its patched RTL at 909 ps, and its synthesis and
+# layout through global placement with the plan check and the early sign-off run.
+ci-1100: g1100-sources synth-1100
+	signoff run $(G1100_CONFIG) --only design,bench --out build/signoff_ci_1100
+	$(MAKE) --no-print-directory pnr-global-place pnr-check-plan $(G1100_FLOW)
+	signoff run $(G1100_CONFIG) --early $(G1100_DIR)/flow/global_place.def --out build/signoff_early_1100
+
+# Make stops at the first step that fails, so reaching this line means that all ten passed.
 ci: ci-summary
-ci-summary: ci-function ci-layout
-	@echo "ci: 7 passed, 0 failed"
+ci-summary: ci-function ci-layout ci-1100
+	@echo "ci: 10 passed, 0 failed"
 
 # SIGN-OFF
 # The ECO layout is the one signed off and handed off.
@@ -61,10 +68,11 @@ xcheck-1.2:
 
 # RELEASE 1.3 SOURCES
 # The fence change leaves rtl/, tb/, tests/cases/ and model/ as release 1.2 has them, so that make
-# still rebuilds the 1.2 layout. Its RTL and bench changes are patches in eco/, applied here in name
-# order to a fresh copy. The copy is made again whenever a patch or a copied file changes.
+# still rebuilds the 1.2 layout. Its RTL and bench changes are patches in eco/, applied here in this
+# order to a fresh copy. The copy is made again whenever a patch or a copied file changes. The
+# patches are named, so that those of a later grade in a folder below never reach this copy.
 ECO_SOURCE_DIR := $(ROOT)/build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/fence_rtl.patch eco/fence_bench.patch
 ECO_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex)
 
 $(ECO_SOURCE_DIR)/applied: $(ECO_PATCHES) $(ECO_COPIED)
@@ -170,6 +178,119 @@ handoff-fence: handoff-fence-views
 handoff-fence-update: handoff-fence-views
 	mkdir -p handoff/1.3
 	cp $(addprefix $(FENCE_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.3/
+
+# RELEASE 1.4: THE 1.1 GHZ GRADE
+# The grade lays the release 1.3 function out a second time at 909 ps (doc/plan.rst, The 1.1 GHz
+# grade). Its RTL is the patched copy of release 1.3 with the patches of eco/1100/ applied on top,
+# in a copy of its own, and its design file is patched there to the grade's clock. The bench and
+# its cases stay those of the 1.3 copy. Synthesis, layout, own checks and hand-off write to
+# build/g1100, so nothing of the grade reaches the 1.2 and 1.3 builds.
+G1100_CONFIG := signoff/tile_router_1100.toml
+G1100_DIR := $(ROOT)/build/g1100
+G1100_SOURCE_DIR := $(G1100_DIR)/src
+G1100_PATCHES := $(sort $(wildcard eco/1100/*.patch))
+
+$(G1100_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/applied $(G1100_PATCHES)
+	rm -rf $(G1100_SOURCE_DIR) && mkdir -p $(G1100_SOURCE_DIR)
+	cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/design.json $(G1100_SOURCE_DIR)/
+	for patch in $(G1100_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch --quiet -d $(G1100_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(G1100_PATCHES) > $@
+
+.PHONY: g1100-sources
+g1100-sources: $(G1100_SOURCE_DIR)/applied
+
+# The layout rules of the 1.0 GHz grade, pointed at the grade's folders, netlist, constraints
+# and settings.
+G1100_FLOW := PNR_DIR=$(G1100_DIR)/flow PNR_NETLIST=$(G1100_SYNTH_DIR)/tile_router.v \
+  PNR_SDC=$(ROOT)/constraints/func_1100.sdc PNR_CONFIG=$(ROOT)/flow/config_1100.mk \
+  PNR_CONFIG_FILES="$(ROOT)/flow/config.mk $(ROOT)/flow/config_1100.mk" PNR_VIEWS=$(G1100_DIR)/views \
+  PLAN_PENDING_PREFIX=plan_1100_
+G1100_LAYOUT := $(G1100_DIR)/flow/results/asap7/tile_router/base/7_eco
+G1100_SIGNOFF_RUN := build/signoff/tile_router_1100
+G1100_CHECKS := CHECKS_NETLIST=$(G1100_LAYOUT).v CHECKS_ODB=$(G1100_LAYOUT).odb CHECKS_SPEF=$(G1100_LAYOUT).spef \
+  CHECKS_SDC=$(ROOT)/constraints/func_1100.sdc CHECKS_DIR=$(G1100_DIR)/own
+G1100_HANDOFF_DIR := $(G1100_DIR)/handoff
+G1100_HANDOFF := $(G1100_FLOW) HANDOFF_DIR=$(G1100_HANDOFF_DIR) HANDOFF_LAYOUT=$(G1100_LAYOUT) \
+  HANDOFF_STAMP=$(G1100_DIR)/flow/stamps/handoff_inputs HANDOFF_SDC_func=$(ROOT)/constraints/func_1100.sdc \
+  SIGNOFF_RUN=$(G1100_SIGNOFF_RUN)
+# For example --release
+G1100_SIGNOFF_ARGS ?=
+
+.PHONY: pnr-1100 pnr-1100-pictures signoff-1100 checks-1100 leakage slack-classes
+.PHONY: handoff-1100 handoff-1100-views handoff-1100-update pins-1100
+
+pnr-1100: g1100-sources synth-1100
+	$(MAKE) --no-print-directory pnr-eco $(G1100_FLOW)
+
+pnr-1100-pictures: pnr-1100
+	$(MAKE) --no-print-directory pnr-pictures $(G1100_FLOW)
+
+signoff-1100: pnr-1100
+	$(MAKE) --no-print-directory checks-1100
+	$(MAKE) --no-print-directory handoff-1100-views
+	signoff run $(G1100_CONFIG) $(G1100_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slack-classes
+
+# The own checks of the 1.0 GHz grade on the grade's layout, and its leakage by threshold voltage.
+checks-1100:
+	$(MAKE) --no-print-directory own-checks $(G1100_CHECKS)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(G1100_SOURCE_DIR)/rtl XCHECK_RTL_LOG=build/tb/xcheck_1100_rtl
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(G1100_LAYOUT).v XCHECK_DIR=build/tb/xcheck_1100 \
+	  XCHECK_MODELS="$(G1100_DIR)/own/scan_shift/cells.v $(G1100_DIR)/own/scan_shift/clock_gates.v"
+	$(MAKE) --no-print-directory equal-registers EQUAL_REGISTERS_NETLIST=$(G1100_SYNTH_DIR)/tile_router.v
+	$(MAKE) --no-print-directory slvt NETLIST=$(G1100_LAYOUT).v
+	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(G1100_LAYOUT).def $(G1100_FLOW)
+	$(MAKE) --no-print-directory leakage
+
+# LEAKAGE BY THRESHOLD VOLTAGE
+# Sign-off reads power at the typical corner and 25 C, where leakage does not show the Vt mix, so
+# the grade's leakage is reported from the SS libraries at 100 C.
+LEAKAGE_NETLIST ?= $(G1100_LAYOUT).v
+LEAKAGE_REPORT ?= $(G1100_DIR)/leakage.rpt
+
+leakage:
+	@mkdir -p $(dir $(LEAKAGE_REPORT))
+	NETLIST=$(LEAKAGE_NETLIST) LIB_FILES="$(CHECK_LIBS)" sta -no_init -threads 4 -exit scripts/leakage.tcl \
+	  > $(LEAKAGE_REPORT).log 2>&1; status=$$?; \
+	  sed -n '/^class/,$$p' $(LEAKAGE_REPORT).log | tee $(LEAKAGE_REPORT); \
+	  grep -q '^PASS leakage' $(LEAKAGE_REPORT).log && [ $$status -eq 0 ] || { \
+	    grep -e '^FAIL' -e '^Error' $(LEAKAGE_REPORT).log || echo "FAIL leakage: sta stopped without a verdict (exit $$status)"; exit 1; }
+
+# SETUP SLACK BY CLASS
+# Endpoints near the clock by pipeline class, and the worst slack at each port group, at SS with
+# the sign-off run's parasitics.
+SLACK_CLASSES_NETLIST ?= $(G1100_LAYOUT).v
+SLACK_CLASSES_SPEF ?= $(G1100_SIGNOFF_RUN)/parasitics/SS.spef
+SLACK_CLASSES_SDC ?= constraints/func_1100.sdc
+SLACK_CLASSES_REPORT ?= $(G1100_DIR)/slack_classes.rpt
+
+slack-classes:
+	@mkdir -p $(dir $(SLACK_CLASSES_REPORT))
+	NETLIST=$(SLACK_CLASSES_NETLIST) SPEF_FILE=$(SLACK_CLASSES_SPEF) SDC_FILE=$(SLACK_CLASSES_SDC) \
+	  LIB_FILES="$(CHECK_LIBS)" sta -no_init -threads 4 -exit scripts/slack_classes.tcl \
+	  > $(SLACK_CLASSES_REPORT).log 2>&1; status=$$?; \
+	  sed -n '/^class/,$$p' $(SLACK_CLASSES_REPORT).log | tee $(SLACK_CLASSES_REPORT); \
+	  grep -q '^PASS slack classes' $(SLACK_CLASSES_REPORT).log && [ $$status -eq 0 ] || { \
+	    grep -e '^FAIL' -e '^Error' $(SLACK_CLASSES_REPORT).log || echo "FAIL slack classes: sta stopped without a verdict (exit $$status)"; exit 1; }
+
+# HAND-OFF OF THE GRADE
+handoff-1100-views:
+	$(MAKE) --no-print-directory handoff-views $(G1100_HANDOFF)
+	$(MAKE) --no-print-directory pins-1100
+
+# The grade keeps the pins of release 1.3: its pin report equals 1.3's below the first line.
+pins-1100:
+	tail -n +2 handoff/1.3/tile_router_pins.rpt | cmp - <(tail -n +2 $(G1100_HANDOFF_DIR)/tile_router_pins.rpt) \
+	  && echo "pins: the 1.1 GHz grade's pin report equals the 1.3 one"
+
+handoff-1100: handoff-1100-views
+	$(MAKE) --no-print-directory handoff $(G1100_HANDOFF)
+
+handoff-1100-update: handoff-1100-views
+	mkdir -p handoff/1.4
+	cp $(addprefix $(G1100_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.4/
 
 # TIMING MODEL CHECK
 # Each model is timed as a black box under the hand-off constraints of its

@@ -7,6 +7,10 @@ note gives everything that can be seen at the ports, bit by bit, and the outcome
 requests meet on one resource. Every port is synchronous to ``clk``. Times are in cycles of ``clk``
 and an "edge" is a rising edge of ``clk``.
 
+The part comes in two speed grades with the same function, cycle for cycle. ``clk`` runs at
+1.0 GHz (1.000 ns) in the 1.0 GHz grade, releases 1.0 to 1.3, and at 1.1 GHz (0.909 ns) in the
+1.1 GHz grade, release 1.4. The port budgets are the same number of picoseconds in both grades.
+
 Ports
 -----
 
@@ -22,7 +26,7 @@ Ports
      - in
      - 1
      - south
-     - 1.0 GHz functional clock, 100 MHz in scan shift
+     - functional clock of 1.0 GHz, or 1.1 GHz in the 1.1 GHz grade; 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1

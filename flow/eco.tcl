@@ -43,6 +43,12 @@ global_route -start_incremental
 # SLEW AND LOAD
 # The repair leaves a net under case analysis with all its loads, so the
 # scan_en tree is repaired with the case analysis lifted.
+# ECO_SLEW_MARGIN (percent) keeps the repair that far inside the slew limit
+# where a grade sets it: sign-off's extraction can read a net's slew up to
+# 0.7% above this session's (run g1100-1).
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+}
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

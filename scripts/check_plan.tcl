@@ -14,6 +14,8 @@ proc microns {value} {
 # OPEN ITEMS
 # A check that misses and stands in signoff/pending as plan_NAME is printed as
 # open and does not stop the build. A row under which nothing misses fails.
+# A speed grade's layout has rows of its own, under PLAN_PENDING_PREFIX.
+set ::plan_prefix [expr {[info exists ::env(PLAN_PENDING_PREFIX)] ? $::env(PLAN_PENDING_PREFIX) : "plan_"}]
 set pending [dict create]
 set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
 if {[file exists $pending_file]} {
@@ -29,7 +31,7 @@ set opens 0
 
 proc result {name passed detail} {
   global failures pending opens
-  set key plan_$name
+  set key $::plan_prefix$name
   if {$passed && [dict exists $pending $key]} {
     puts "FAIL $name: $detail, but signoff/pending still lists $key"
     incr failures
@@ -111,13 +113,16 @@ proc sink_port {net} {
 
 # FLOW SETTINGS
 set settings [dict create]
-set stream [open $::env(FLOW_CONFIG)]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+# A grade's settings file follows the base one and overrides it.
+foreach file $::env(FLOW_CONFIG) {
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $stream
 }
-close $stream
 set stream [open $::env(GRADE_SCRIPT)]
 set grade [read $stream]
 close $stream
