@@ -31,3 +31,19 @@ tile_router-fence,setup_slack_ns,0.026206
 tile_router-fence,synth_cells,24288
 tile_router-fence,timed_endpoints,21880
 tile_router-fence,wire_length_um,178402
+tile_router_1100,bench_first_flit_cycles,13
+tile_router_1100,bench_prim_interval_cycles,3
+tile_router_1100,cell_area_um2,4285.97
+tile_router_1100,cell_power_mw,5.4057
+tile_router_1100,core_area_um2,11715.4
+tile_router_1100,die_area_um2,12697.3
+tile_router_1100,die_aspect,1.59939
+tile_router_1100,excepted_endpoints,0
+tile_router_1100,exceptions,2
+tile_router_1100,hold_slack_ns,0.005566
+tile_router_1100,period_ns,0.909
+tile_router_1100,power_mw,80.2998
+tile_router_1100,setup_slack_ns,0.014011
+tile_router_1100,synth_cells,24149
+tile_router_1100,timed_endpoints,21880
+tile_router_1100,wire_length_um,178315

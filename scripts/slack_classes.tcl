@@ -36,6 +36,8 @@ set classes {
     edge_setup {^edge_setup\.}           {^(edge_setup|walker)\.}
     die_split  {^die_split\.}            {^queue\[}
     input      {^input_stage\.}          {^range_stage\.}
+    config     {^configuration\.}        {^(range_stage\.|queue\[)}
+    queue      {^queue\[}                {^queue\[}
     ports_in   {^(setup_|die[0-3]_|scan_|rst_n)} {.}
     ports_out  {.}                       {^(setup_ready|die[0-3]_|scan_out)}
     other      {.}                       {.}
