@@ -220,3 +220,61 @@ traced and found correct.
      - No flip-flop is added or used, so the clock tree and chains stay frozen.
      - sign-off ``frozen`` with ``clock_tree`` kept, shift-mode hold at FF in the 1.3 sign-off
        (runs/release-1.3.rst)
+
+Review of the 1.1 GHz grade (release 1.4)
+-----------------------------------------
+
+One reviewer read the requirements, the whole plan with the grade's section and its first limits,
+and the release 1.3 project with a fresh sign-off run of it. The period, the macro power for IR, the
+outline goals, the endpoint and cell counts quoted in the plan, and the margins of the reset, scan
+and output paths after the loss of 91 ps were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first limits scaled the port budgets with the period (364, 409 and 455 ps). The
+       budgets are mostly wire across the die, which a faster clock does not shorten:
+       ``die2_ready`` into ``head_record[33]`` has 382 ps of logic, so at 455 ps outside it closes
+       in the block and leaves the top 45 ps short of the 500 ps that the requirement gives it.
+     - serious
+     - The grade keeps 400, 450 and 500 ps, and the block takes all 91 ps (plan note, The 1.1 GHz
+       grade, Budgets).
+     - sign-off of the grade at SS with the locked budgets (``sdc`` and ``slack``); port slack of
+       each group in runs/release-1.4.rst: ``dieN_ready`` +13.2 ps
+   * - G2
+     - The Makefile applied every ``eco/*.patch`` to the one copy that the 1.3 configuration reads,
+       so a grade patch named after the fence patch would be synthesized and benched against the
+       1.3 metal layout.
+     - serious
+     - Grade patches go in ``eco/1100/`` with their own copy, design file, synthesis and layout
+       folders, and the 1.3 build names its two fence patches.
+     - ``make signoff`` and ``make signoff-fence`` on the release build of 1.4, with their committed
+       views rebuilt unchanged (runs/release-1.4.rst)
+   * - G3
+     - Sign-off reads power at the typical corner and 25 C, where the 1.3 layout leaks about 6 uW,
+       and runs the workload at the design file's period. At 1.0 ns the grade would read about
+       4.92 mW while it draws about 5.41 mW at 1.1 GHz, and a goal meant to limit leakage could
+       not see SLVT.
+     - serious
+     - The grade's design file runs the bench and workload at 0.909 ns, the goal is 5.48 mW (the
+       1.0 GHz grade's 4.98 pJ a cycle), and ``make leakage`` reports leakage at SS and 100 C by
+       Vt class.
+     - the power goal in the grade's sign-off (5.406 mW); the leakage table in the plan note and
+       runs/release-1.4.rst
+   * - G4
+     - The input stage into the range stage (+33.3 ps) and admission into ``setup_ready``'s D
+       input (+31.9 ps) become about -58 ps at 1.1 GHz, and the 13-cycle bound leaves no stage
+       to add.
+     - serious
+     - Vt first, then the window count and the admission compare worked out one stage earlier in
+       the same cycles; no stage between the input buffer and the die ports. Vt and repair were
+       enough (admission +21.1 ps, the input stage's worst path +31.3 ps), so no RTL was changed.
+     - the locked bench's 13 cycles and 3.00 cycles at 0.909 ns; the slack of both classes in
+       runs/release-1.4.rst

@@ -11,7 +11,8 @@ for file (run record *Release 1.2*). Releases 1.0 (commit 44afeca) and 1.1 (comm
 same outline, pins and grid; their figures are in the run records *Release 1.0* and *Release 1.1*.
 The abstract and the pin map of 1.2 are those of 1.1 byte for byte. Release 1.3 (commit 7d32ed9,
 run record *Release 1.3*) adds the fence in metal on the 1.2 layout; its views and figures are in the
-section Release 1.3 below.
+section Release 1.3 below. Release 1.4 is the 1.1 GHz grade, a layout of its own with the 1.3
+function; its views and figures are in the section Release 1.4 below.
 
 Hand-off files
 --------------
@@ -416,6 +417,40 @@ farther away: for ``buf`` 6,280 cells up to 47.9 um, for ``nor2`` 3,177 up to 29
 2,002 up to 26.5 um, ``aoi21`` 1,688, ``ao22`` 1,338 and ``oai21`` 935 up to 25.9 um (plan check,
 ``spare_reach_left``, on the 1.3 DEF). ``inv``, ``xor2`` and ``flop`` are in reach everywhere. A
 later change starts from the 1.3 database of the release commit.
+
+Release 1.4: the 1.1 GHz grade
+-------------------------------
+
+Release 1.4 is a second layout of the release 1.3 function for a faster speed grade of the part:
+``clk`` at 1.1 GHz (0.909 ns), under the same long-life grade and in the same place of the chip
+floorplan (plan note, section The 1.1 GHz grade). The 1.0 GHz grade stays release 1.3. The two
+grades behave the same at the ports cycle for cycle, with the same latency and throughput in cycles,
+and the 1.1 GHz grade has the fence of release 1.3.
+
+``make signoff-1100`` builds the grade and signs it off with ``signoff/tile_router_1100.toml``, and
+``make handoff-1100`` writes its hand-off to ``build/g1100/handoff`` with the file names of the
+table above. Its small views are committed in ``handoff/1.4``. The timing models are written at
+0.909 ns, one session for each corner and mode, and the SDC views carry the grade's clock.
+
+- Outline, pins and abstract. The die, the pins and their order and the supply pins are those of
+  release 1.3: the grade's pin report equals 1.3's below its first line (``make pins-1100``), and
+  so does its LEF abstract. The layout is new, so the GDS, the netlist, the parasitics and the
+  clock-layer report are not those of 1.3.
+- Port budgets. The budgets stay in picoseconds (table Port budgets above), because they are wire
+  across the die, and the block takes the whole 91 ps of the shorter period. The hand-off
+  constraints name ``walker.descriptor[195]$_DFF_P_/CLK`` as reference, with a clock arrival of
+  180.7 ps late and 146.6 ps early at SS, and 108.2 and 89.0 ps at FF (model check of
+  signoff-1100-1). At these budgets the block alone has its worst port setup slack at
+  ``die3_ready`` (+24.8 ps at SS) and its worst port hold slack at ``setup_data[40]`` (+5.2 ps at
+  FF).
+- Clock. Insertion delay 213.0 ps and skew 64.8 ps over every register and macro clock pin at SS
+  (own check); clock nets above the leaf level on M6 and M7 only.
+- Power. 5.406 mW of standard-cell power on the workload at 0.909 ns (clock 1.675, sequential
+  2.346, combinational 1.384 mW), and 74.9 mW for the eight queue macros at their typical view,
+  against 4.918 and 68.2 mW for 1.3 at 1.0 GHz. Static IR drop is 1.12% with 3.3 mW counted per
+  macro. Leakage at SS and 100 C is 70.0 uW for the standard cells (1.3: 61.8 uW).
+- Timing models. They agree with the flat block within 0.70 ps for setup and 0.36 ps for hold,
+  at both corners in both modes (model check of signoff-1100-1).
 
 Queue macros
 ------------

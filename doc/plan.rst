@@ -646,3 +646,166 @@ tapped net, at SS, before and after:
 An after figure is the worst path through the net, which for most tapped nets is now the drain path
 itself. ``setup_ready``'s D input keeps its slack. The full lists are the session's reports
 (``fence_before.rpt`` and ``fence_after.rpt`` beside the 1.3 layout).
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.4 lays out the release 1.3 function a second time and closes it at 1.1 GHz (909 ps), under
+the same long-life grade and in the same place of the chip floorplan. Outline, pins and their order,
+the queue macros, the grid, the layer rules, the scan chains, the clock gates and the spare cells of
+release 1.2 stay as they are. The grade has its own sources (``build/g1100/src``: the 1.3 copy with
+the patches of ``eco/1100/``), constraints (``constraints/func_1100.sdc``), layout settings
+(``flow/config_1100.mk``, which reads ``flow/config.mk`` first), sign-off configuration
+(``signoff/tile_router_1100.toml``) and build folder (``build/g1100``). ``make signoff-1100`` builds
+and signs it off, and nothing of it reaches the 1.2 and 1.3 builds.
+
+Budgets
+~~~~~~~
+
+The port budgets stay in picoseconds, because they are mostly wire across the die to the adapters,
+which a faster clock does not shorten. The block therefore loses the whole 91 ps of the shorter
+period on every path. With 30 ps of setup uncertainty, and budgets counted from the mean clock
+arrival at the registers, the time left inside the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.0 GHz (ps)
+     - 1.1 GHz (ps)
+   * - register to register
+     - 970
+     - 879
+   * - ``setup_valid``, ``setup_data`` in (400 ps outside)
+     - 570
+     - 479
+   * - ``setup_ready`` out (450 ps outside)
+     - 520
+     - 429
+   * - ``dieN_ready`` in, ``dieN_valid`` and ``dieN_data`` out (500 ps outside)
+     - 470
+     - 379
+
+Each figure still includes the register's setup or clock-to-output time, and every delay inside it
+carries the 1.092 late derate. Scan shift keeps its 10 ns clock.
+
+Where the time came from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We classed the endpoints of the release 1.3 layout with less than 120 ps of setup slack at SS by
+the first and last unit of their worst path (``make slack-classes``, ``scripts/slack_classes.tcl``,
+on the sign-off run's parasitics). At 909 ps every one of them loses 91 ps. The same report on the
+grade's signed-off layout (g1100-2) gives the right-hand columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.3 at 1.0 GHz: endpoints, worst (ps)
+     - 1.4 at 1.1 GHz: endpoints, worst (ps)
+   * - ``dieN_ready`` into the head registers and read side
+     - 840, +25.6
+     - 929, +13.2
+   * - admission, into ``setup_ready``'s D input
+     - 1, +31.9
+     - 1, +21.1
+   * - inside the walker (advance-or-hold, edge adders)
+     - 244, +28.2
+     - 268, +18.1
+   * - range stage into edge setup
+     - 69, +37.3
+     - 115, +18.7
+   * - walker into the tile test
+     - 56, +29.3
+     - 56, +19.2
+   * - inside edge setup, and edge setup into the walker
+     - 39, +26.7
+     - 61, +17.3
+   * - die split into the queues
+     - 29, +65.5
+     - 30, +34.9
+   * - input stage into the range stage
+     - 8, +33.3
+     - 0
+   * - configuration registers into the range stage and queues
+     - 0
+     - 52, +16.3
+   * - inside the queues
+     - 0
+     - 90, +20.8
+   * - other
+     - 6, +93.3
+     - 2, +83.4 or more
+
+An endpoint counts in the class of its worst path only. At 909 ps the range stage registers that
+the input stage feeds have their worst path from the configuration registers, so they count there.
+From the input stage's field registers the worst path into the range stage is +31.3 ps, into the
+enable of the range stage's clock gate.
+
+Closure
+~~~~~~~
+
+The first layout at 909 ps (g1100-a) was the release 1.2 flow with the grade's clock and nothing
+else changed. It met every class, +24.5 ps setup at SS and +6.0 ps hold at FF, but drew 5.532 mW of
+standard-cell power against the 5.48 mW goal. Its setup repair aims at 22 ps, where the grade's goal
+is 10, and it took 972 flip-flops to SDFHx4, against 731 in release 1.3. An SDFHx4 draws nearly
+twice the clock power of an SDFHx1, and the clock and sequential power rose 15% and 13% where the
+clock rose 10%.
+
+- Setup repair keeps 12 ps (``SETUP_SLACK_MARGIN``). Sign-off read g1100-a 3.7 ps better than the
+  ECO's extraction (+24.5 against +20.8), so 12 ps leaves the 10 ps goal with that much in hand,
+  and size recovery returns the rest of the drive. In g1100-1, 593 flip-flops stayed x4, the power
+  fell to 5.406 mW and setup came out at +14.6 ps.
+- g1100-1 had one pin over the transition limit in sign-off, 80.08 ps at the macro data input
+  ``queue[3].die_queue.high_half.macro/wdata_in[16]``, which the ECO's extraction read at 79.53 ps.
+  Its driver (AO21x2, already LVT) ends a long path from the die-enable register. The ECO's
+  repair of slew and load now works 2% inside the limit (``ECO_SLEW_MARGIN``), and g1100-2 has no
+  pin over 77.5 ps.
+
+No class needed more. The plan's further steps for the ready fan-out (a tree planned from the east
+pins, a restructure of its load in RTL), for the walker and edge setup (a logic restructure) and
+for the west side (the window count and admission compare one stage earlier) were not needed and
+were not built. The head registers already sit in each die's pin band, since placement keeps them
+next to their output pins (``runs/placement-1.4.png``), and the ready nets are buffered by the
+repair. ``eco/1100/`` therefore holds no RTL patch, only the design file at the grade's clock, and
+the grade's RTL is that of release 1.3.
+
+Vt
+~~
+
+The flow gives flip-flops and clock buffers LVT, as in release 1.3 (``ASAP7_USE_VT``), and setup
+repair swaps a cell to LVT only on a path that misses. On the routed layout the ECO takes every LVT
+cell back to RVT where setup keeps its 12 ps and the output transition stays within 76 ps. SLVT is
+not used: no class needed it, and at SS and 100 C an SLVT cell leaks about 43 times as much as its
+RVT twin, an LVT one about 7 times (BUFx2, INVx1 and NAND2x1 in the kit's SS libraries). ``make leakage`` (``scripts/leakage.tcl``) reads the leakage of each class from the kit's SS
+libraries at 0.63 V and 100 C, since sign-off's power is read at the typical corner and 25 C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vt
+     - 1.3: cells, leakage (uW)
+     - 1.4: cells, leakage (uW)
+   * - LVT
+     - 1,409 (4.8%), 13.19
+     - 2,171 (7.5%), 24.60
+   * - RVT
+     - 28,035 (95.2%), 48.64
+     - 26,864 (92.5%), 45.39
+   * - SLVT
+     - 0
+     - 0
+   * - queue macros (8)
+     - 1,031.20
+     - 1,031.20
+
+Hold is repaired after the Vt choice: after the tree, after setup repair, and again in the ECO
+after setup repair and before the Vt recovery, which only slows cells. The margin stays 7 ps.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Unchanged. The macro rows, the channels, the east strip for the head registers, the pins, the
+grid and the clock tree scripts are those of release 1.2, and the plan check holds them on the
+grade's floorplan and layout. The grade's netlist fills 51.78% of the core at the floorplan, inside
+the 52% band, where the 1.0 GHz netlist fills 51.46%.

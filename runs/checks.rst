@@ -149,6 +149,20 @@ The bad inputs were made in scratch folders and are not kept.
    * - fence pins (1.3 pin report against 1.2's)
      - a copy of the 1.3 pin report with the span of the die 1 band moved
      - ``/dev/fd/63 differ: byte 264, line 4``, exit 2 from make
+   * - grade pins (1.4 pin report against 1.3's)
+     - a copy of the grade's pin report with the south end of the die 0 band moved to y 67.500
+     - ``- /dev/fd/63 differ: byte 194, line 3``, exit 2 from make
+   * - leakage by Vt (``make leakage``)
+     - the 1.3 netlist with every SDFHx1 renamed to a Vt suffix that the kit does not have
+     - ``FAIL leakage: 2998 cells of no known class or Liberty, such as SDFHx1_ASAP7_75t_Q``,
+       exit 1 from make
+   * - setup slack by class (``make slack-classes``)
+     - the grade's constraints with every input and output delay removed
+     - ``FAIL slack classes: no path in setup_data/valid``, exit 1 from make
+   * - plan check, a grade's own pending rows
+     - the grade's layout with a scratch pending file that lists ``plan_1100_start_utilization``
+     - ``FAIL start_utilization: 51.78% of the core at the floorplan (...) but signoff/pending still
+       lists plan_1100_start_utilization``
    * - four-state check on a netlist
      - the release 1.3 netlist with the bench as it stood at 3e6b2e6, which left ``scan_en`` unknown
        at the first reset edge (the 1.2 netlist failed the same way)

@@ -385,3 +385,43 @@ Liberty and are estimates.
      - 0 deck markers beyond a stock block's
      - SIGNOFF PASS for 1.3 (31) and 1.2 (30); ``XCHECK PASS`` on all three
      - release-1.3.rst
+   * - g1100-a
+     - 3e6b2e6, scratch copy: fence patch applied, clock at 909 ps
+     - sign-off of the 1.1 GHz grade (timing, power and goals only)
+     - +24.5
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - not run
+     - 4,357.1 um2; power 5.532 mW over the 5.48 goal
+     - g1100-1.rst
+   * - g1100-1
+     - 5e3a647 without the ECO slew margin
+     - sign-off of the grade
+     - +14.6
+     - 0
+     - +5.55 (FF, both modes)
+     - n/a
+     - not run
+     - 4,286.0 um2, 5.406 mW; one pin at 80.08 ps
+     - g1100-1.rst
+   * - g1100-2, signoff-1100-1
+     - 5e3a647 (working build)
+     - sign-off of the grade, ``--record``
+     - +14.0
+     - 0
+     - +5.57 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - 4,286.0 um2, 5.406 mW; SIGNOFF PASS
+     - g1100-1.rst
+   * - model-7
+     - 5e3a647
+     - timing models of the grade against flat timing, both modes, SS and FF
+     - within 0.70 ps
+     - n/a
+     - within 0.36 ps
+     - n/a
+     - n/a
+     - four verdicts PASS
+     - g1100-1.rst
