@@ -303,13 +303,16 @@ MODEL_CHECK_MODELS ?= $(MODEL_CHECK_VIEWS)
 
 .PHONY: model-check
 
+# The kit's library lists come from the flow's make, which runs in the flow's folder, so the
+# folder is made first for a build that holds only the grade.
 model-check:
-	@mkdir -p $(MODEL_CHECK_DIR)
+	@mkdir -p $(MODEL_CHECK_DIR) $(PNR_DIR)
 	@failed=""; \
 	for mode in func shift; do \
 	  prefix=tile_router; test $$mode = func || prefix=tile_router_$$mode; \
 	  for corner in slow fast; do \
 	    libraries=$$($(PNR_MAKE) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'); \
+	    test -n "$$libraries" || { echo "MODEL CHECK $$mode $$corner FAIL: no $$corner libraries from the flow"; exit 1; }; \
 	    export MODE=$$mode CORNER=$$corner WORK_DIR=$(MODEL_CHECK_DIR) SDC_FILE=$(MODEL_CHECK_VIEWS)/tile_router_$$mode.sdc; \
 	    run=$(MODEL_CHECK_DIR)/$${mode}_$$corner; \
 	    VIEW=flat LIB_FILES="$$libraries" NETLIST=$(MODEL_CHECK_VIEWS)/tile_router.v \
