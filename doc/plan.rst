@@ -773,12 +773,15 @@ the grade's RTL is that of release 1.3.
 Vt
 ~~
 
-The flow gives flip-flops and clock buffers LVT, as in release 1.3 (``ASAP7_USE_VT``), and setup
-repair swaps a cell to LVT only on a path that misses. On the routed layout the ECO takes every LVT
-cell back to RVT where setup keeps its 12 ps and the output transition stays within 76 ps. SLVT is
-not used: no class needed it, and at SS and 100 C an SLVT cell leaks about 43 times as much as its
-RVT twin, an LVT one about 7 times (BUFx2, INVx1 and NAND2x1 in the kit's SS libraries). ``make leakage`` (``scripts/leakage.tcl``) reads the leakage of each class from the kit's SS
-libraries at 0.63 V and 100 C, since sign-off's power is read at the typical corner and 25 C:
+Synthesis maps to RVT and LVT and takes LVT where its own estimate of a path needs it: 3,153 cells
+of the grade's netlist, against 2,003 at 1.0 GHz. The clock tree is LVT, as in release 1.3
+(``ASAP7_USE_VT``), and the flip-flops enter as RVT scan cells. Setup repair swaps further cells to LVT
+only on paths that miss. On the routed layout the ECO takes every LVT cell back to RVT where setup
+keeps its 12 ps and the output transition stays within 76 ps, which leaves 2,171. SLVT is not used:
+no class needed it, and at SS and 100 C an SLVT cell leaks about 43 times as much as its RVT twin,
+an LVT one about 7 times (BUFx2, INVx1 and NAND2x1 in the kit's SS libraries). ``make leakage``
+(``scripts/leakage.tcl``) reads the leakage of each class from the kit's SS libraries at 0.63 V and
+100 C, since sign-off's power is read at the typical corner and 25 C:
 
 .. list-table::
    :header-rows: 1

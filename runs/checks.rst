@@ -152,6 +152,9 @@ The bad inputs were made in scratch folders and are not kept.
    * - grade pins (1.4 pin report against 1.3's)
      - a copy of the grade's pin report with the south end of the die 0 band moved to y 67.500
      - ``- /dev/fd/63 differ: byte 194, line 3``, exit 2 from make
+   * - model check, library lists
+     - ``FLOW_HOME`` pointed at a folder that does not exist
+     - ``MODEL CHECK func slow FAIL: no slow libraries from the flow``, exit 1 from make
    * - leakage by Vt (``make leakage``)
      - the 1.3 netlist with every SDFHx1 renamed to a Vt suffix that the kit does not have
      - ``FAIL leakage: 2998 cells of no known class or Liberty, such as SDFHx1_ASAP7_75t_Q``,

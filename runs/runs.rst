@@ -425,3 +425,15 @@ Liberty and are estimates.
      - n/a
      - four verdicts PASS
      - g1100-1.rst
+   * - release-1.4
+     - 8b40cf9
+     - ``make signoff-1100`` from a clean checkout, ``--release`` on the same build, ``make
+       handoff-1100``, ``make model-check`` on the 1.4 views, ``make signoff`` and ``make
+       signoff-fence``
+     - +14.0
+     - 0
+     - +5.6 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layout equal to g1100-2, file for file; SIGNOFF PASS for 1.4, 1.3 and 1.2
+     - release-1.4.rst
