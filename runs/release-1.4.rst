@@ -169,4 +169,5 @@ Not checked, or open
 - The class report counts an endpoint in the class of its worst path only, and reads the worst
   setup 0.8 ps below sign-off.
 - ``.ci/run`` with an empty HOME passed on 5bb28af, with the grade's design, bench and global
-  placement, in 275 seconds (``ci: 10 passed, 0 failed``).
+  placement, in 275 seconds, and on the record commit 12a279b in 255 seconds (``ci: 10 passed, 0
+  failed``).
