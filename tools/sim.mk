@@ -2,13 +2,17 @@ SIM_DIR ?= build/tb
 SIM_JOBS ?= 4
 PERIOD_NS ?= 1.0
 
-SIM_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# BENCH_RTL_DIR and BENCH_TB point the bench at another copy of the RTL or of the bench, such as
+# the patched copies of a later release.
+BENCH_RTL_DIR ?= rtl
+SIM_RTL = $(sort $(wildcard $(BENCH_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 SIM_MODELS = $(sort $(wildcard sim/*.sv))
 BENCH_TOP = tile_router_tb
+BENCH_TB ?= tb/$(BENCH_TOP).sv
 XCHECK_TOP = tile_router_xcheck_tb
 
 # run names as the sign-off bench names them, commas between plusargs
-BENCH_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=config test=edges \
+BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=config test=edges \
              test=latency test=full_queue test=reset test=toggle
 
 comma := ,
@@ -23,11 +27,12 @@ cases:
 	python3 model/gen_cases.py
 
 # BENCH
-$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) tb/$(BENCH_TOP).sv
+$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(BENCH_TB)
+	@test -n "$(SIM_RTL)" || { echo "bench: no RTL in $(BENCH_RTL_DIR)"; exit 1; }
 	mkdir -p $(SIM_DIR)/obj
 	poppy verilate --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench \
-	  $(SIM_RTL) $(SIM_MODELS) tb/$(BENCH_TOP).sv > $(SIM_DIR)/build.log 2>&1 \
+	  $(SIM_RTL) $(SIM_MODELS) $(BENCH_TB) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 bench-build: $(SIM_DIR)/obj/bench

@@ -137,3 +137,21 @@ $(G1100_SYNTH_DIR)/tile_router.v: $(ROOT)/build/g1100/src/applied $(CONSTRAINTS)
 
 .PHONY: synth-1100
 synth-1100: $(G1100_SYNTH_DIR)/tile_router.v
+
+# DERIVATIVE NETLIST
+# The derivative's copy of the sources (release 1.3 with the patches of
+# eco/deep/), synthesized to the 1.0 GHz constraints.
+DEEP_SYNTH_DIR := $(BUILD)/deep/synth
+DEEP_RTL := $(ROOT)/build/deep/src/rtl
+
+$(DEEP_SYNTH_DIR)/tile_router.v: $(ROOT)/build/deep/src/applied $(CONSTRAINTS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR)/kit_transition.txt
+	mkdir -p $(DEEP_SYNTH_DIR)
+	rm -f $(DEEP_SYNTH_DIR)/run.json
+	cd $(ROOT) && GRADE_KIT_TRANSITION_PS=$$(cat $(SYNTH_DIR)/kit_transition.txt) \
+	  gatesyn --run-record $(DEEP_SYNTH_DIR)/run.json tools/synth.tcl $(DEEP_SYNTH_DIR) $(THREADS) $(DEEP_RTL) \
+	  2>&1 | tee $(DEEP_SYNTH_DIR)/synth.log
+	@if grep -q 'SDC-002' $(DEEP_SYNTH_DIR)/synth.log; then \
+	  echo "synth: constraints not applied"; grep 'SDC-002' $(DEEP_SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
+
+.PHONY: synth-deep
+synth-deep: $(DEEP_SYNTH_DIR)/tile_router.v
