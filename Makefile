@@ -292,6 +292,129 @@ handoff-1100-update: handoff-1100-views
 	mkdir -p handoff/1.4
 	cp $(addprefix $(G1100_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.4/
 
+# RELEASE 1.5: THE DERIVATIVE WITH 256-ENTRY DIE QUEUES
+# The derivative is the release 1.3 function with every die queue doubled to 256 records in four
+# macros (doc/plan.rst, The 256-entry derivative). Its RTL, bench and design-file changes are the
+# patches of eco/deep/, applied on top of the patched copy of release 1.3 in a copy of its own.
+# Synthesis, layout, own checks and hand-off write to build/deep, so nothing of the derivative
+# reaches the 1.2, 1.3 and 1.4 builds.
+DEEP_CONFIG := signoff/tile_router_deep.toml
+DEEP_DIR := $(ROOT)/build/deep
+DEEP_SOURCE_DIR := $(DEEP_DIR)/src
+DEEP_PATCHES := $(sort $(wildcard eco/deep/*.patch))
+
+$(DEEP_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/applied $(DEEP_PATCHES)
+	rm -rf $(DEEP_SOURCE_DIR) && mkdir -p $(DEEP_SOURCE_DIR)
+	cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(ECO_SOURCE_DIR)/model $(ECO_SOURCE_DIR)/tests \
+	  $(ECO_SOURCE_DIR)/design.json $(DEEP_SOURCE_DIR)/
+	for patch in $(DEEP_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch --quiet -d $(DEEP_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(DEEP_PATCHES) > $@
+
+.PHONY: deep-sources
+deep-sources: $(DEEP_SOURCE_DIR)/applied
+
+# The layout rules of the 1.0 GHz grade, pointed at the derivative's folders, netlist and settings.
+DEEP_FLOW := PNR_DIR=$(DEEP_DIR)/flow PNR_NETLIST=$(DEEP_SYNTH_DIR)/tile_router.v \
+  PNR_CONFIG=$(ROOT)/flow/config_deep.mk PNR_CONFIG_FILES="$(ROOT)/flow/config.mk $(ROOT)/flow/config_deep.mk" \
+  PNR_VIEWS=$(DEEP_DIR)/views PLAN_PENDING_PREFIX=plan_deep_
+DEEP_LAYOUT := $(DEEP_DIR)/flow/results/asap7/tile_router/base/7_eco
+
+.PHONY: pnr-deep pnr-deep-pictures slack-classes-deep
+
+pnr-deep: deep-sources synth-deep
+	$(MAKE) --no-print-directory pnr-eco $(DEEP_FLOW)
+
+pnr-deep-pictures: pnr-deep
+	$(MAKE) --no-print-directory pnr-pictures $(DEEP_FLOW)
+
+DEEP_SIGNOFF_RUN := build/signoff/tile_router_deep
+DEEP_CHECKS := CHECKS_NETLIST=$(DEEP_LAYOUT).v CHECKS_ODB=$(DEEP_LAYOUT).odb CHECKS_SPEF=$(DEEP_LAYOUT).spef \
+  CHECKS_DIR=$(DEEP_DIR)/own
+DEEP_HANDOFF_DIR := $(DEEP_DIR)/handoff
+DEEP_HANDOFF := $(DEEP_FLOW) HANDOFF_DIR=$(DEEP_HANDOFF_DIR) HANDOFF_LAYOUT=$(DEEP_LAYOUT) \
+  HANDOFF_STAMP=$(DEEP_DIR)/flow/stamps/handoff_inputs SIGNOFF_RUN=$(DEEP_SIGNOFF_RUN)
+# The outline fixed at the derivative's RTL freeze: die width and height, core width and height.
+DEEP_OUTLINE := 165.888 103.950 161.568 99.630
+DEEP_PLAN := PLAN_FROZEN_OUTLINE="$(DEEP_OUTLINE)" PLAN_MACROS_PER_DIE=4
+# For example --release
+DEEP_SIGNOFF_ARGS ?=
+
+.PHONY: signoff-deep checks-deep handoff-deep handoff-deep-views handoff-deep-update
+.PHONY: macro-crossings macro-power stall-1.3 full-queue-deep
+
+signoff-deep: pnr-deep
+	$(MAKE) --no-print-directory checks-deep
+	$(MAKE) --no-print-directory handoff-deep-views
+	signoff run $(DEEP_CONFIG) $(DEEP_SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory slack-classes-deep
+	$(MAKE) --no-print-directory macro-power
+
+# The own checks of the 1.0 GHz grade on the derivative's layout: scan shift, clock tree and clock
+# layers, the four-state check of its RTL and netlist, equal registers, the SLVT share, the plan
+# check against its frozen outline, the nets over each macro on M6 and the leakage by Vt.
+checks-deep:
+	$(MAKE) --no-print-directory own-checks $(DEEP_CHECKS)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(DEEP_SOURCE_DIR)/rtl XCHECK_RTL_LOG=build/tb/xcheck_deep_rtl
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(DEEP_LAYOUT).v XCHECK_DIR=build/tb/xcheck_deep \
+	  XCHECK_MODELS="$(DEEP_DIR)/own/scan_shift/cells.v $(DEEP_DIR)/own/scan_shift/clock_gates.v"
+	$(MAKE) --no-print-directory equal-registers EQUAL_REGISTERS_NETLIST=$(DEEP_SYNTH_DIR)/tile_router.v
+	$(MAKE) --no-print-directory slvt NETLIST=$(DEEP_LAYOUT).v
+	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(DEEP_LAYOUT).def $(DEEP_FLOW) $(DEEP_PLAN)
+	$(MAKE) --no-print-directory macro-crossings
+	$(MAKE) --no-print-directory leakage LEAKAGE_NETLIST=$(DEEP_LAYOUT).v LEAKAGE_REPORT=$(DEEP_DIR)/leakage.rpt
+
+# NETS OVER THE MACROS
+# Every east-west wire over a queue macro runs on M6, where the macros' supply via stacks leave
+# about 240 of 525 tracks (doc/plan.rst, The 256-entry derivative, Floorplan). The nets whose
+# global routing guides cross a macro from edge to edge are counted for each macro.
+MACRO_CROSSINGS_DIR ?= $(DEEP_DIR)/flow
+
+macro-crossings:
+	python3 scripts/macro_crossings.py $(MACRO_CROSSINGS_DIR)/floorplan.def \
+	  $(MACRO_CROSSINGS_DIR)/results/asap7/tile_router/base/route.guide \
+	  --lef $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef --layer M6 --limit 240 | tee $(MACRO_CROSSINGS_DIR)/macro_crossings.rpt
+
+# SETUP SLACK BY CLASS OF THE DERIVATIVE
+slack-classes-deep:
+	$(MAKE) --no-print-directory slack-classes SLACK_CLASSES_NETLIST=$(DEEP_LAYOUT).v \
+	  SLACK_CLASSES_SPEF=$(DEEP_SIGNOFF_RUN)/parasitics/SS.spef SLACK_CLASSES_SDC=constraints/func.sdc \
+	  SLACK_CLASSES_REPORT=$(DEEP_DIR)/slack_classes.rpt
+
+# MACRO POWER
+# The derivative's macro and standard-cell power on the workload beside release 1.3's, which its
+# sign-off run of release 1.3's release check read (runs/release-1.5.rst).
+MACRO_POWER_1.3 := release_1.3 68.22 4.918
+
+macro-power:
+	python3 scripts/macro_power.py $(DEEP_SIGNOFF_RUN)/report.json --macros 16 \
+	  --reference $(MACRO_POWER_1.3) --reference-macros 8 | tee $(DEEP_DIR)/macro_power.rpt
+
+# CAPACITY RUN ON RELEASE 1.3
+# The derivative's bench, whose stall run gives the records that a stalled die takes, on the
+# release 1.3 RTL, for the figure beside the derivative's.
+stall-1.3: deep-sources
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/stall_1.3 BENCH_RTL_DIR=$(ECO_SOURCE_DIR)/rtl \
+	  BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv BENCH_RUNS=test=stall
+
+# The release 1.3 full-queue case on the derivative. Its stops are set for 128-entry queues, so
+# it fails there by design, and the derivative's bench runs full_queue_deep in its place.
+full-queue-deep: deep-sources
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep BENCH_RTL_DIR=$(DEEP_SOURCE_DIR)/rtl \
+	  BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv BENCH_RUNS=test=full_queue
+
+# HAND-OFF OF THE DERIVATIVE
+handoff-deep-views:
+	$(MAKE) --no-print-directory handoff-views $(DEEP_HANDOFF)
+
+handoff-deep: handoff-deep-views
+	$(MAKE) --no-print-directory handoff $(DEEP_HANDOFF)
+
+handoff-deep-update: handoff-deep-views
+	mkdir -p handoff/1.5
+	cp $(addprefix $(DEEP_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.5/
+
 # TIMING MODEL CHECK
 # Each model is timed as a black box under the hand-off constraints of its
 # mode and compared port by port with the flat block, its netlist and that

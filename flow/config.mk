@@ -32,7 +32,11 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # FLOORPLAN
+# The outline was fixed at the RTL freeze of release 1.0 from 3,844.0 um2 of
+# cells at scan size and 2,247.2 um2 of macros (doc/plan.rst, RTL freeze).
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FROZEN_CELL_AREA = 3844.0
+export FROZEN_MACRO_AREA = 2247.2
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

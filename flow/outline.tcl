@@ -41,10 +41,11 @@ foreach inst [$block getInsts] {
 }
 
 # FROZEN OUTLINE
-# The outline was fixed at RTL freeze from 3,844.0 um2 of cells at scan size
-# and 2,247.2 um2 of macros, and later netlists keep it. The netlist's own
-# figures above give the utilization that it starts at.
-set frozen_area [expr {3844.0 + 2247.2}]
+# The outline was fixed at RTL freeze from the cell area at scan size and the
+# macro area of that netlist (FROZEN_CELL_AREA, FROZEN_MACRO_AREA), and later
+# netlists keep it. The netlist's own figures above give the utilization that
+# it starts at.
+set frozen_area [expr {$::env(FROZEN_CELL_AREA) + $::env(FROZEN_MACRO_AREA)}]
 
 # OUTLINE
 # The die, ring included, is 1.6:1. The core height is a whole number of rows, chosen among those

@@ -140,11 +140,15 @@ result outline [expr {abs($aspect / 1.6 - 1.0) <= 0.005}] \
   [format "die %.3f x %.3f um, %.4f:1 west to east (1.6:1 within 0.5%%), core %.3f x %.3f um" \
     $die_width $die_height $aspect $core_width $core_height]
 
-# The outline is the one fixed at RTL freeze (release 1.0).
-result frozen_outline [expr {abs($die_width - 142.506) < 0.0005 && abs($die_height - 89.100) < 0.0005
-  && abs($core_width - 138.186) < 0.0005 && abs($core_height - 84.780) < 0.0005}] \
-  [format "die %.3f x %.3f um, core %.3f x %.3f um (frozen: 142.506 x 89.100, 138.186 x 84.780)" \
-    $die_width $die_height $core_width $core_height]
+# The outline is the one fixed at RTL freeze: release 1.0's, or the derivative's that
+# PLAN_FROZEN_OUTLINE gives as die width, die height, core width and core height in um.
+set frozen [expr {[info exists ::env(PLAN_FROZEN_OUTLINE)] ? $::env(PLAN_FROZEN_OUTLINE) : "142.506 89.100 138.186 84.780"}]
+lassign $frozen frozen_die_width frozen_die_height frozen_core_width frozen_core_height
+result frozen_outline [expr {[llength $frozen] == 4 && abs($die_width - $frozen_die_width) < 0.0005
+  && abs($die_height - $frozen_die_height) < 0.0005 && abs($core_width - $frozen_core_width) < 0.0005
+  && abs($core_height - $frozen_core_height) < 0.0005}] \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um (frozen: %s x %s, %s x %s)" \
+    $die_width $die_height $core_width $core_height {*}$frozen]
 
 # UTILIZATION
 # On the floorplan (stage start) the netlist holds the synthesized cells at scan size, which must
@@ -178,21 +182,33 @@ if {$::env(PLAN_STAGE) eq "start"} {
 }
 
 # QUEUE MACROS
-# Two per die, one MY west of one R0, so that both pin edges face a shared
-# channel of 12 to 15 um. Dies 0 and 1 flush with the north core edge, dies 2
-# and 3 with the south, with a strip of at least 14 um for the output buffers
-# along the east edge.
-result macro_count [expr {[llength $macros] == 8}] "[llength $macros] queue macros"
+# Pairs of one MY west of one R0, so that both pin edges face a shared channel
+# of 12 to 15 um. Release 1.0 has one pair per die. The derivative
+# (PLAN_MACROS_PER_DIE = 4) has two, each holding one half (low or high, in
+# the instance name) of both banks. Dies 0 and 1 flush with the north core
+# edge, dies 2 and 3 with the south, with a strip of at least 14 um for the
+# output buffers along the east edge.
+set macros_per_die [expr {[info exists ::env(PLAN_MACROS_PER_DIE)] ? $::env(PLAN_MACROS_PER_DIE) : 2}]
+result macro_count [expr {[llength $macros] == 4 * $macros_per_die}] \
+  "[llength $macros] queue macros ([expr {4 * $macros_per_die}] wanted)"
 set pairs [dict create]
 foreach inst $macros {
   regexp {(\d+)} [$inst getName] -> die_index
-  dict lappend pairs $die_index $inst
+  if {$macros_per_die == 4} {
+    set half none
+    regexp {bank\d_(low|high)} [$inst getName] -> half
+    dict lappend pairs "$die_index $half" $inst
+  } else {
+    dict lappend pairs $die_index $inst
+  }
 }
 set east_strip $core_width
-foreach die_index {0 1 2 3} {
-  set pair [expr {[dict exists $pairs $die_index] ? [dict get $pairs $die_index] : {}}]
+set pair_keys [expr {$macros_per_die == 4 ? {{0 low} {0 high} {1 low} {1 high} {2 low} {2 high} {3 low} {3 high}} : {0 1 2 3}}]
+foreach pair_key $pair_keys {
+  set die_index [lindex $pair_key 0]
+  set pair [expr {[dict exists $pairs $pair_key] ? [dict get $pairs $pair_key] : {}}]
   if {[llength $pair] != 2} {
-    result "die $die_index pair" 0 "[llength $pair] macros"
+    result "die $pair_key pair" 0 "[llength $pair] macros"
     continue
   }
   set west ""
@@ -204,13 +220,13 @@ foreach die_index {0 1 2 3} {
     }
   }
   if {$west eq "" || $east eq ""} {
-    result "die $die_index orientation" 0 "[lmap inst $pair {$inst getOrient}], one MY and one R0 wanted"
+    result "die $pair_key orientation" 0 "[lmap inst $pair {$inst getOrient}], one MY and one R0 wanted"
     continue
   }
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   set channel [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
-  result "die $die_index channel" [expr {$channel >= 12.0 && $channel <= 15.0 && [$west_box yMin] == [$east_box yMin]}] \
+  result "die $pair_key channel" [expr {$channel >= 12.0 && $channel <= 15.0 && [$west_box yMin] == [$east_box yMin]}] \
     [format "MY then R0, pin edges %.2f um apart (12 to 15)" $channel]
   # A macro's origin lies on a multiple of the M4 pitch (0.048 um), which puts its pins on track.
   # The north row stands below the core edge by less than one pitch to reach it.
@@ -222,7 +238,7 @@ foreach die_index {0 1 2 3} {
     set edge south
   }
   set origin [expr {[$west_box yMin] / (0.048 * $dbu)}]
-  result "die $die_index row" [expr {$gap > -0.001 && $gap < 0.048 && abs($origin - round($origin)) < 1e-6}] \
+  result "die $pair_key row" [expr {$gap > -0.001 && $gap < 0.048 && abs($origin - round($origin)) < 1e-6}] \
     [format "%.3f um from the %s core edge, origin at %.3f um (on the M4 pitch: %s)" $gap $edge \
       [microns [$west_box yMin]] [expr {abs($origin - round($origin)) < 1e-6 ? "yes" : "no"}]]
   set east_strip [expr {min($east_strip, [microns [expr {[$core xMax] - [$east_box xMax]}]])}]
