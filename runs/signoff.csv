@@ -47,3 +47,20 @@ tile_router_1100,setup_slack_ns,0.014011
 tile_router_1100,synth_cells,24149
 tile_router_1100,timed_endpoints,21880
 tile_router_1100,wire_length_um,178315
+tile_router_deep,bench_first_flit_cycles,13
+tile_router_deep,bench_prim_interval_cycles,3
+tile_router_deep,bench_stalled_die_records,255
+tile_router_deep,cell_area_um2,4608.3
+tile_router_deep,cell_power_mw,5.27244
+tile_router_deep,core_area_um2,16097
+tile_router_deep,die_area_um2,17244.1
+tile_router_deep,die_aspect,1.59584
+tile_router_deep,excepted_endpoints,0
+tile_router_deep,exceptions,2
+tile_router_deep,hold_slack_ns,0.005505
+tile_router_deep,period_ns,1
+tile_router_deep,power_mw,76.2556
+tile_router_deep,setup_slack_ns,0.023938
+tile_router_deep,synth_cells,24810
+tile_router_deep,timed_endpoints,23160
+tile_router_deep,wire_length_um,234319

@@ -106,3 +106,48 @@ name = "die*"
 modes = ["shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# HAND-OFF VIEWS OF RELEASE 1.5
+# The small views are committed under handoff/1.5 (make handoff-deep-update)
+# and must equal those that make handoff-deep-views writes from the
+# derivative's layout. The manifest holds the checksums of the GDS, netlist and
+# SPEF.
+[[rebuilt]]
+committed = "handoff/1.5/tile_router.lef"
+built = "build/deep/handoff/tile_router.lef"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_pins.rpt"
+built = "build/deep/handoff/tile_router_pins.rpt"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_func.sdc"
+built = "build/deep/handoff/tile_router_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_shift.sdc"
+built = "build/deep/handoff/tile_router_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_slow.lib"
+built = "build/deep/handoff/tile_router_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_fast.lib"
+built = "build/deep/handoff/tile_router_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_shift_slow.lib"
+built = "build/deep/handoff/tile_router_shift_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_shift_fast.lib"
+built = "build/deep/handoff/tile_router_shift_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_clock_layers.rpt"
+built = "build/deep/handoff/tile_router_clock_layers.rpt"
+
+[[rebuilt]]
+committed = "handoff/1.5/tile_router_manifest.txt"
+built = "build/deep/handoff/tile_router_manifest.txt"
