@@ -28,7 +28,7 @@ cases:
 
 # BENCH
 $(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(BENCH_TB)
-	@test -n "$(SIM_RTL)" || { echo "bench: no RTL in $(BENCH_RTL_DIR)"; exit 1; }
+	@test -n "$(strip $(SIM_RTL))" || { echo "bench: no RTL in $(BENCH_RTL_DIR)"; exit 1; }
 	mkdir -p $(SIM_DIR)/obj
 	poppy verilate --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench \
@@ -60,7 +60,7 @@ XCHECK_RTL = $(sort $(wildcard $(XCHECK_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.s
 XCHECK_RTL_LOG ?= $(SIM_DIR)/xcheck
 
 xcheck: $(XCHECK_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv
-	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL in $(XCHECK_RTL_DIR)"; exit 1; }
+	@test -n "$(strip $(XCHECK_RTL))" || { echo "xcheck: no RTL in $(XCHECK_RTL_DIR)"; exit 1; }
 	mkdir -p $(dir $(XCHECK_RTL_LOG))
 	printf '%s\n' $(XCHECK_RTL) $(SIM_MODELS) tb/$(XCHECK_TOP).sv > $(XCHECK_RTL_LOG).f
 	(ulimit -f 4096; timeout 300 poppy sim -f $(XCHECK_RTL_LOG).f --top $(XCHECK_TOP) --seed 1 \
