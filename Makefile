@@ -7,7 +7,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
 
-.PHONY: all test ci ci-function ci-layout ci-1100 ci-summary signoff
+.PHONY: all test ci ci-function ci-layout ci-1100 ci-deep ci-summary signoff
 
 all: synth pnr-views pnr-pictures
 
@@ -15,7 +15,7 @@ all: synth pnr-views pnr-pictures
 test: model-test bench xcheck
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-layout ci-1100
+ci: ci-function ci-layout ci-1100 ci-deep
 
 # The release 1.3 bench runs on the patched RTL, patches applied to a copy.
 ci-function: model-test eco-sources
@@ -35,10 +35,17 @@ ci-1100: g1100-sources synth-1100
 	$(MAKE) --no-print-directory pnr-global-place pnr-check-plan $(G1100_FLOW)
 	signoff run $(G1100_CONFIG) --early $(G1100_DIR)/flow/global_place.def --out build/signoff_early_1100
 
-# Make stops at the first step that fails, so reaching this line means that all ten passed.
+# The derivative: its design and bench on its patched RTL, and its synthesis and layout through
+# global placement with the plan check against its frozen outline and the early sign-off run.
+ci-deep: deep-sources synth-deep
+	signoff run $(DEEP_CONFIG) --only design,bench --out build/signoff_ci_deep
+	$(MAKE) --no-print-directory pnr-global-place pnr-check-plan $(DEEP_FLOW) $(DEEP_PLAN)
+	signoff run $(DEEP_CONFIG) --early $(DEEP_DIR)/flow/global_place.def --out build/signoff_early_deep
+
+# Make stops at the first step that fails, so reaching this line means that all thirteen passed.
 ci: ci-summary
-ci-summary: ci-function ci-layout ci-1100
-	@echo "ci: 10 passed, 0 failed"
+ci-summary: ci-function ci-layout ci-1100 ci-deep
+	@echo "ci: 13 passed, 0 failed"
 
 # SIGN-OFF
 # The ECO layout is the one signed off and handed off.

@@ -278,3 +278,74 @@ and output paths after the loss of 91 ps were found sound.
        enough (admission +21.1 ps, the input stage's worst path +31.3 ps), so no RTL was changed.
      - the locked bench's 13 cycles and 3.00 cycles at 0.909 ns; the slack of both classes in
        runs/release-1.4.rst
+
+Review of the 256-entry derivative (release 1.5)
+------------------------------------------------
+
+The derivative's plan was reviewed against the requirements, the whole plan and the built release
+1.3 design (its plan, queue RTL and macro abstract). The walk and admission limits for 256 entries,
+the 9-bit pointers and count, the read data's timing from a far pair, the ready path, the bank
+select and the fence's drain term were found sound. The requirement's 128-entry queues and eight
+macros are changed for the derivative alone, and every other requirement holds for it. D5 was
+found when the locked bench first ran on the derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the pairs of a die formed by bank and the select ahead of the output buffer, 460 read
+       wires cross the east macro of a row on M6, where the macros' supply via stacks leave about
+       240 of 525 tracks. With the select in the near channel still 345, so 105 to 220 wires fall
+       into the 28 um band that holds the walker.
+     - serious
+     - The pairs are formed by half (bits 63:0 of both banks in one channel, bits 127:64 in the
+       other), each channel selects its own bits, and each die's 51-bit high pair stands west of
+       its 64-bit low pair.
+     - ``make macro-crossings`` on the global routes before the RTL freeze: at most 201 nets over a
+       macro (205 in release 1.2), 39 overflowed gcell edges, none over a macro (plan note, The
+       256-entry derivative, Wires over the macros)
+   * - D2
+     - The first power goal of 5.4 mW left 0.48 mW over release 1.3. Sixteen more macro clock pins
+       at 25 fF switched every cycle take 0.2 mW, and the write word at the second bank's 460 data
+       pins with the wire between two channels 1.2 mW times its toggle rate, 0.3 to 0.5 on the
+       workload, so the design would read 5.5 to 5.7 mW.
+     - serious
+     - Pairing by half keeps the word's second bank inside one channel, each bank's clocks pass a
+       clock gate opened by its write or read, and the goal of 5.7 mW is built from named terms.
+     - the power goal in the derivative's sign-off (5.272 mW) and ``make macro-power`` beside
+       release 1.3's
+   * - D3
+     - The outline of the first plan made the core 160 x 100 um, which with its 4.32 um of ring
+       gives a 164.5 x 104.4 um die, 1.576:1, outside the locked aspect of 1.592 to 1.608.
+     - serious
+     - The outline is derived from the die (1.6:1 with its ring) at 52% starting utilization:
+       165.888 x 103.950 um, 17,244 um2, core 161.568 x 99.630 um.
+     - the plan check's outline, frozen outline and start utilization (52.27%) on the derivative's
+       floorplan, and the die aspect and area goals of its sign-off
+   * - D4
+     - With no primitive fixed, the capacity run could offer one primitive of 256 windows that
+       reach all four dies, 258 records per die. The 1.3 RTL holds the walk once die 0's count
+       passes 122, ``setup_ready`` stays 0, and die 0 then sends all 258, which passes a goal of
+       230 on the design that the derivative is meant to improve.
+     - serious
+     - The run offers one-window four-die primitives back to back, and the 64-cycle stop rule is
+       stated for primitives of fewer than 64 windows.
+     - the stall run on the derivative (255) in its sign-off, and on the release 1.3 RTL (126,
+       ``make stall-1.3``)
+   * - D5
+     - The locked ``full_queue`` case fills a stalled die's queue to about 112 records and checks
+       that the west port and the walk stop. On the derivative the queue never fills: two stop
+       checks and six hold checks fail, while every record matches.
+     - serious
+     - The derivative's bench runs ``full_queue_deep``, written by the same generator function
+       with every fill and limit derived from a depth of 256. The locked case stays as it is and
+       still runs on releases 1.2 to 1.4.
+     - ``full_queue_deep`` in the derivative's sign-off bench; ``make full-queue-deep`` shows the
+       locked case's eight failures on the derivative, and ``full_queue_deep`` fails on the 1.3
+       RTL (its first hold fill is never accepted)

@@ -12,7 +12,9 @@ same outline, pins and grid; their figures are in the run records *Release 1.0* 
 The abstract and the pin map of 1.2 are those of 1.1 byte for byte. Release 1.3 (commit 7d32ed9,
 run record *Release 1.3*) adds the fence in metal on the 1.2 layout; its views and figures are in the
 section Release 1.3 below. Release 1.4 is the 1.1 GHz grade, a layout of its own with the 1.3
-function; its views and figures are in the section Release 1.4 below.
+function; its views and figures are in the section Release 1.4 below. Release 1.5 is the derivative
+with 256-entry die queues, a block of its own outline and pins; its views and figures are in the
+section Release 1.5 below.
 
 Hand-off files
 --------------
@@ -451,6 +453,44 @@ table above. Its small views are committed in ``handoff/1.4``. The timing models
   macro. Leakage at SS and 100 C is 70.0 uW for the standard cells (1.3: 61.8 uW).
 - Timing models. They agree with the flat block within 0.70 ps for setup and 0.36 ps for hold,
   at both corners in both modes (model check of signoff-1100-1).
+
+Release 1.5: the 256-entry derivative
+-------------------------------------
+
+Release 1.5 is a derivative of the part for its own place in the derivative chip's floorplan. Its
+function is that of release 1.3 with every die queue doubled to 256 records, so that a stalled die
+holds up the other three only after 240 records rather than 112 (plan note, section The 256-entry
+derivative). Its ports, their budgets, the clocks, the modes and the long-life grade are those of
+release 1.3 at 1.0 GHz.
+
+``make signoff-deep`` builds the derivative and signs it off with ``signoff/tile_router_deep.toml``,
+and ``make handoff-deep`` writes its hand-off to ``build/deep/handoff`` with the file names of the
+table above. Its small views are committed in ``handoff/1.5``. The figures below are those of run
+deep-1 and its model check model-8 (run record *The 256-entry derivative, first layout*).
+
+- Outline and pins. The die is 165.888 x 103.950 um (1.5958:1), with the core 2.16 um inside. The
+  pins keep their names, widths, sides and order, spread over the new edges by the rules of
+  release 1.2: ``setup_`` at y 27.324 to 76.668 um on the west edge, the die bands from die 0 at the
+  north (y 80.028 to 98.604 um) to die 3 (y 5.340 to 23.916 um) on the east edge, and clock, reset
+  and test on the south edge from x 6.732 to 159.180 um (``handoff/1.5/tile_router_pins.rpt``).
+  The LEF abstract is new.
+- Queue macros. Sixteen ``fakeregfile_128x64`` macros (``queue[0..3].die_queue.bank0_low``,
+  ``bank1_low``, ``bank0_high`` and ``bank1_high``, each ``.macro``) in two rows, y 2.160 to
+  35.760 um and 68.160 to 101.760 um. As in release 1.3 the GDS holds them as empty cells, which
+  the chip's DRC and LVS must treat as black boxes.
+- Port budgets. The hand-off constraints name ``walker.w1_sum_high[277]$_DFF_P_/CLK`` as reference.
+  At these budgets the block alone has its worst port setup slack at ``die0_ready`` (+35.5 ps at SS)
+  and its worst hold slack of a functional port at ``setup_data[255]`` (+8.1 ps at FF; the scan
+  inputs down to +6.6 ps at ``scan_in[9]``).
+- Clock. Insertion delay 260.7 ps and skew 67.8 ps over every register and macro clock pin at SS
+  (own check); clock nets above the leaf level on M6 and M7 only. The macro clock pins hang behind
+  sixteen bank clock gates, which ``scan_en`` opens in scan shift.
+- Power. 5.272 mW of standard-cell power on the workload (clock 1.332, sequential 2.095,
+  combinational 1.845 mW), and 70.98 mW for the sixteen queue macros at their typical view,
+  against 4.918 and 68.22 mW for release 1.3. Static IR drop is 0.54% with 3 mW counted per macro.
+  Leakage at SS and 100 C is 74.6 uW for the standard cells.
+- Timing models. They agree with the flat block within 0.78 ps for setup and 0.46 ps for hold,
+  at both corners in both modes (model-8).
 
 Queue macros
 ------------

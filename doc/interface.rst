@@ -11,6 +11,10 @@ The part comes in two speed grades with the same function, cycle for cycle. ``cl
 1.0 GHz (1.000 ns) in the 1.0 GHz grade, releases 1.0 to 1.3, and at 1.1 GHz (0.909 ns) in the
 1.1 GHz grade, release 1.4. The port budgets are the same number of picoseconds in both grades.
 
+Release 1.5 is a derivative with 256-entry die queues, at 1.0 GHz. Its ports, timing and function
+are those of release 1.3, except the queue depth and the capacity for a stalled die that follows
+from it (Flow control and performance).
+
 Ports
 -----
 
@@ -337,8 +341,12 @@ still hold records tiled with an older configuration.
 Flow control and performance
 ----------------------------
 
-- Records wait in a queue of 128 entries per die, so a die that holds ``dieN_ready`` low stops only
-  primitives that reach it, until its queue is nearly full.
+- Records wait in a queue of 128 entries per die (256 in the derivative), so a die that holds
+  ``dieN_ready`` low stops only primitives that reach it, until its queue is nearly full.
+- The west port stops once a stalled die's queue holds about 112 records (240 in the derivative).
+  With one-window primitives that reach all four dies offered back to back, and the stalled die
+  released once ``setup_ready`` has been 0 for 64 cycles in a row, that die then receives 126
+  records (255 in the derivative, at least 230 required).
 - The router accepts a packet only when every enabled die's queue has room for all the work already
   accepted and one more primitive. A die that is stalled with a nearly full queue therefore stops the
   west port for every die. This keeps the latency bound below at every idle port.

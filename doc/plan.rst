@@ -812,3 +812,212 @@ Unchanged. The macro rows, the channels, the east strip for the head registers, 
 grid and the clock tree scripts are those of release 1.2, and the plan check holds them on the
 grade's floorplan and layout. The grade's netlist fills 51.78% of the core at the floorplan, inside
 the 52% band, where the 1.0 GHz netlist fills 51.46%.
+
+The 256-entry derivative
+------------------------
+
+A die port can stop for long stretches, while its adapter retrains the link or its die switches
+context. In release 1.3 a stalled die stops the west port for every die once its queue holds 112
+records (Flow control). Release 1.5 is a derivative of the part that doubles every die queue to 256
+records of 128 bits in four ``fakeregfile_128x64`` macros, sixteen in all, so that a stalled die
+holds up the other three only after about twice as many records. It is a new layout with its own
+outline, pins and abstract, closed at 1.0 GHz under the same long-life grade.
+
+The function is that of release 1.3 with only the queue depth changed. Records, their order, the
+fence, the reset behaviour and the shape of the admission rule stay, and so do the 13 cycles to the
+first flit and the 3.00 cycles per four-die primitive. The constraints, the grade change, the port
+budgets, the layer rules, the scan chains, the clock gating and the spare cells are those of the
+1.0 GHz grade. The derivative has its own sources (``build/deep/src``: the 1.3 copy with the patches
+of ``eco/deep/``), layout settings (``flow/config_deep.mk``, which reads ``flow/config.mk`` first),
+sign-off configuration (``signoff/tile_router_deep.toml``) and build folder (``build/deep``).
+``make signoff-deep`` builds and signs it off, and nothing of it reaches the 1.2, 1.3 and 1.4
+builds.
+
+Queue
+~~~~~
+
+Each die queue has two banks of 128 entries, and address bit 7 selects the bank. A bank is two
+macros side by side in width (bits 63:0 and 127:64) with shared addresses. A write goes to the bank
+of its address and a read to the bank of its own, and each macro keeps its own write and read port,
+so a write and a read meet on one macro only at different addresses, as in release 1.3.
+
+- The macros of a die are paired by half, not by bank. One pair holds bits 63:0 of both banks and
+  faces one channel, the other holds bits 127:64 and faces a second channel. The write word splits
+  by half as in release 1.3, each half reaches both banks inside its own channel, and only the
+  write enables differ.
+- The bank of a read is registered with the read issue (``read_bank``, the pointer's bit 7 one
+  cycle later) and selects the read data in each channel with one 2:1 select per stored bit. Only
+  the selected bits leave the channel, and no cycle is added.
+- Each bank's write clock and read clock pass a clock gate (``tr_clock_gate``, test enable
+  ``scan_en``) that opens for that bank's write or read, so the clock pins of an idle bank stay
+  still. Four gates per die give sixteen. The macros' own enables are the same bank signals, so
+  the gates save power and do not carry function.
+- The pointers and the record count are 9 bits. The count can reach the walk limit plus six, 256,
+  which the 8-bit count of release 1.3 would wrap to 0.
+
+The flags keep the derivation of release 1.3 with a depth of 256:
+
+- Walk flag, count at most 250 (256 - 6): four issue slots that the count does not see hold at most
+  six records for one die.
+- Admission flag, count at most 240 (250 - 10): eight more slots up to a new packet's first window
+  hold at most ten records.
+- 240 + 14 = 254, within the 256 entries, and 250 + 6 = 256.
+
+Capacity
+~~~~~~~~
+
+The capacity of a stalled die is measured by the bench's stall run (``+test=stall``, figure
+``stalled_die_records``). Die 0's ready is held low from reset while the other ports drain, and
+one-window primitives that reach all four dies (three records per die) are offered back to back.
+Once ``setup_ready`` has been low for 64 cycles in a row no further packet is offered, die 0's ready
+is released, and the figure counts the records that die 0 then sends, each checked against its
+expected stream. An acceptance sees only the packets accepted up to ten edges before it, so the run
+gives 126 records (42 packets) on the release 1.3 RTL and 255 (85 packets) on the derivative. The
+goal is at least 230. The 64-cycle stop rule holds only for primitives of fewer than 64 windows,
+because a larger one keeps ``setup_ready`` low while it walks. ``make stall-1.3`` runs the
+derivative's bench on the release 1.3 RTL for the figure beside it.
+
+The full-queue case of release 1.3 (``full_queue``) expects the west port to stop after about 112
+records of a stalled die, and its stop and hold checks fail on the derivative while every record
+matches (``make full-queue-deep``). The derivative's bench runs ``full_queue_deep`` in its place,
+which the case generator writes from the same function with every fill and limit derived from a
+depth of 256.
+
+Outline
+~~~~~~~
+
+The outline follows from the die, which is 1.6:1 with its 2.16 um ring, so the core reads a little
+below 1.6:1. The derivative's first netlist holds 3,873.7 um2 of cells at scan size (24,810 cells,
+4,920 flip-flops) and 4,494.3 um2 of macros, so 52% starting utilization asks for 16,092 um2 of
+core. The outline script takes these two frozen areas from the derivative's settings and gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Derivative
+   * - die
+     - 142.506 x 89.100 um (1.5994:1)
+     - 165.888 x 103.950 um (1.5958:1, 17,244 um2)
+   * - core
+     - 138.186 x 84.780 um
+     - 161.568 x 99.630 um (369 rows)
+   * - queue macros
+     - 8, 2,247.2 um2
+     - 16, 4,494.3 um2
+
+The locked limits hold the die aspect to 1.592 to 1.608 and the die area to 16,900 to 17,700 um2.
+The outline was fixed at the derivative's RTL freeze, after the global routing of the first layout
+had been read over the macros, and the plan check holds it from then on (``DEEP_OUTLINE`` in the
+Makefile).
+
+Macro rows, channels and strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen macros of 8.36 x 33.6 um with their pins on one long edge cannot stand in more than two
+rows of a 99.6 um core. The north row holds dies 1 and 0 from west to east, the south row dies 2
+and 3, so the outer dies sit nearest their pins as in release 1.3. Each pair is one macro mirrored
+(MY, bank 0) west of one unmirrored (R0, bank 1), with a channel of 13.44 um (280 M5 tracks)
+between their pin edges, and pairs stand 4 um apart (their two halos). Each die's low pair lies
+east of its high pair, because the high half's 51 stored bits then cross the low pair on their way
+to the output buffers, not the low half's 64. A row is 132.6 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Holds
+   * - north and south rows
+     - 33.6 um each, flush with the core edges (north row 0.03 um below, on the M4 pitch)
+     - macros, and in each channel the die queue's write word, read selects and read side
+   * - band
+     - 28.4 um between the rows' halos
+     - edge setup in the west half, the four writers and the die split in the middle, walker and
+       tile test in the east half
+   * - east strip
+     - 16.0 um from the east macros to the core edge
+     - each die's output buffer beside its pins
+   * - west strip
+     - 12.9 um from the core edge to the west macros
+     - input stage and range stage beside the ``setup_`` pins
+
+The placement is the global placer's, with no fence (``runs/placement-1.5.png``). It keeps the data
+flow west to east but puts the writers in the middle of the band, between the die split and the
+walker's flags, rather than in the channels.
+
+The pins follow the rules of release 1.2 on the new edges: the 258 ``setup_`` pins in bit order
+over the middle 60% of the west edge (27.3 to 76.7 um), the four die bands of 130 pins each over
+90% of a quarter of the east edge in die order from the north (die 0 at 80.0 to 98.6 um, die 3 at
+5.3 to 23.9 um), and clock, reset, scan enable and the 32 scan pins on the south edge with the
+clock at its centre. The pin report is ``handoff/1.5/tile_router_pins.rpt``.
+
+Wires over the macros
+~~~~~~~~~~~~~~~~~~~~~
+
+A macro blocks M1 to M4, and M5 and M7 run north to south, so every east-west wire crosses a macro
+on M6, where the macros' supply via stacks leave about 240 of its 525 tracks. The read data of a
+die leave its channels eastwards over every macro between them and the east strip:
+
+- the east macro of a row is crossed by the read bits of the west die (115) and of its own die's
+  high pair (51), 166 wires, with the few control nets of the channels on top;
+- a macro of the west die is crossed by at most that die's high-half bits and the band's overflow.
+
+The pairs by bank of the first plan would have put 460 read wires over the east macro of a row
+(design review D1). ``make macro-crossings`` (``scripts/macro_crossings.py``) counts, for each macro,
+the nets whose global-route guides on M6 cross it from edge to edge. On the first layout of the
+derivative (deep-1) the most was 201 nets, over ``queue[3].die_queue.bank1_low.macro`` (the east
+macro of the south row), against 205 over the east macro of release 1.2's layout, and the global
+route left 39 overflowed gcell edges, none over a macro.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of release 1.2: M1 and M2 rails and M9 straps 0.408 um wide at a 5.4 um pitch,
+with at least one whole VDD and one VSS strap over every macro. The drop is counted with 3 mW for
+every queue macro at full load, 48 mW for sixteen. Release 1.3 read 1.02% with 24 mW over a smaller
+die. Scaled by the current per unit of die area (53 mW over 17,244 um2 against 29 mW over
+12,697 um2), the derivative would read about 1.4%, within the 2.5% limit, so M8 straps or a denser
+M9 pitch were kept for a drop above 2%. The first layout read 0.54% (deep-1), so the grid is
+unchanged. Its limits are those of release 1.2: M8 carries only the
+via stacks, because an M8 strap along the rails covers rails of both nets and the grid builder
+then rejects the rails between the straps, and an M9 strap cannot be wider than 0.408 um because of
+the pads that its via stacks land on M5 and M7.
+
+Paths at risk
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget inside the block
+     - Plan
+   * - ``dieN_ready`` into the output buffer and the read issue (1.3: +26 ps)
+     - 470 ps
+     - ready reaches only the output buffer and the read-side registers beside the pins. The read
+       issue comes from registered state, and only the registered read address, enable and bank
+       bit travel to the macros, so no ready path runs to a far bank.
+   * - ``dieN_valid`` and ``dieN_data`` out
+     - 470 ps
+     - driven from the head registers in the east strip
+   * - read data from a far pair into the output buffer
+     - 970 ps
+     - about 130 um after 249.4 ps of derated macro access and the bank select
+   * - walk flags into W0 (advance or hold, one cycle)
+     - 970 ps
+     - the flag registers stand between the writers and W0, not in the channels
+   * - descriptor into the four writers
+     - 970 ps
+     - the die split formats it once and drives each writer's staging
+
+Power
+~~~~~
+
+The standard-cell power goal is 5.7 mW on the workload: release 1.3's 4.92 mW, about 0.3 mW for a
+clock tree over a die 36% larger, 0.3 mW for the write word at the second bank's data pins (460 bits
+at about 7 fF, a third of them switching each write) and 0.15 mW for the read selects and the longer
+buses. The bank clock gates keep the idle banks' clock pins still, so the eight more macros add no
+clock pin load. ``make macro-power`` sets the macro power of the derivative's sign-off run beside
+release 1.3's.

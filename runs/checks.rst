@@ -172,6 +172,35 @@ The bad inputs were made in scratch folders and are not kept.
      - ``cycle 3: setup_ready x die_valid xxxx scan_out 0000`` and ``XCHECK FAIL 1 cycles with an
        unknown control output``, exit 1. From 17532cb the bench holds ``scan_en`` at 0 from time
        zero, and the check passes on the RTL and both netlists (run xcheck-1)
+   * - plan check, frozen outline and macros per die (derivative)
+     - the derivative's layout without ``PLAN_FROZEN_OUTLINE`` and ``PLAN_MACROS_PER_DIE``; the
+       release 1.2 layout with ``PLAN_MACROS_PER_DIE=4``
+     - ``FAIL frozen_outline: die 165.888 x 103.950 um, core 161.568 x 99.630 um (frozen: 142.506 x
+       89.100, 138.186 x 84.780)`` and ``FAIL macro_count: 16 queue macros (8 wanted)``; ``FAIL
+       macro_count: 8 queue macros (16 wanted)``, ``FAIL die 0 low pair: 0 macros`` and
+       ``check_plan: 9 checks failed``
+   * - nets over the macros (``make macro-crossings``)
+     - deep-1's guides with a limit of 150 tracks; a guide file with a four-word line
+     - ``FAIL macro crossings: at most 201 nets cross a macro on M6, 150 tracks free, 16 macros``;
+       ``FAIL macro crossings: ...:3: line not read: 1 2 3 M6``, exit 1
+   * - macro power (``make macro-power``)
+     - the report of a sign-off run that failed (deep-1 before its record); a missing report
+     - ``FAIL macro power: ...report.json: the run's verdict is FAIL, not PASS``; ``FAIL macro power:
+       ...: No such file or directory``, exit 1
+   * - stall run (derivative's bench)
+     - scratch copies of the stall case with one bit of die 0's expected record 100 flipped, and
+       with the case cut to 40 packets, on the 1.3 and derivative RTL
+     - ``die 0 record 100 (command 35) is ..., expected ...`` and ``the case ran out of packets before
+       setup_ready was 0 for 64 edges``, ``BENCH FAIL`` on each
+   * - ``full_queue_deep`` (derivative's bench)
+     - the release 1.3 RTL
+     - ``command 3464 not accepted for 20001 cycles``, ``BENCH FAIL``: the first hold fill of 228
+       records is never accepted by 128-entry queues
+   * - bench and four-state guards on an empty RTL folder
+     - ``BENCH_RTL_DIR`` and ``XCHECK_RTL_DIR`` pointed at an empty folder
+     - before the fix the guards passed and the simulator failed in elaboration; from 547767e:
+       ``bench: no RTL in ...`` and
+       ``xcheck: no RTL in ...``, exit 1 from make
 
 Surviving mutants
 -----------------
@@ -431,4 +460,25 @@ bits of the odd multiples and of the column sums in the synthesis's list.
 The synthesis missed bit 0 of 7a and 7b, the sign copies in bits 13 and 14 of the multiples except
 bit 14 of 3a, and the column-sum bits that repeat those of columns 1, 2 and 3. Each of the 87 bits is
 explained from the RTL in the record of the change (Equal register bits).
+
+Surviving mutants of the derivative
+-----------------------------------
+
+The derivative's sign-off run (deep-1) leaves three survivors::
+
+    survivor 12 (all): .../deep/src/rtl/tr_clock_gate.sv:10: queue[0].die_queue.bank_gates[0].read_gate.test_enable stuck at 1 at pin SE of queue[2].die_queue.bank_gates[1].read_gate.gate
+    survivor 26 (all): bit 0 of 'dies[remap_die(2'(home), enable)] = 1'b1' stuck at 0 in 'or', in the logic of walker.first_reach (Yosys's $or, pin B, bit 0 of 4)
+    survivor 96 (control): .../deep/src/rtl/tr_walker.sv:244: walker.remaining_windows[10] stuck at 0 in 'remaining_windows - 1'b1', in the logic of walker.remaining_windows (Yosys's $sub, pin A, bit 10 of 11)
+
+26 and 96 are release 1.0's mutants 25 and 95 in this draw, and the arguments above hold for the
+derivative, whose walker is unchanged. The macro write clock of mutant 13 is no longer drawn,
+because each macro clock now comes from a bank gate.
+
+Mutant 12 holds the test enable of one bank read gate (die 2, bank 1) at 1, so the gate passes
+every clock edge to the read clocks of ``bank1_low`` and ``bank1_high``. Both macros read only
+while ``ren_in`` is 1, and ``ren_in`` is the same bank read signal that opens the gate in the design,
+so the extra edges read nothing and leave ``rdata_out`` unchanged. No port can differ, and only the
+macros' clock power changes. We argued this from the RTL and the macro model and did not run the
+port-trace comparison for it. The bench is unchanged for it, since a test at the ports cannot catch
+it.
 

@@ -437,3 +437,24 @@ Liberty and are estimates.
      - 0 deck markers beyond a stock block's
      - layout equal to g1100-2, file for file; SIGNOFF PASS for 1.4, 1.3 and 1.2
      - release-1.4.rst
+   * - deep-1
+     - 43ec816, sign-off at bbfe3db
+     - the derivative's layout to the ECO and GDS, ``signoff run --record``, own checks and
+       ``make signoff-deep``
+     - +23.9
+     - 0
+     - +5.5 (FF, both modes)
+     - 39 edges by one track, none over a macro
+     - 0 deck markers beyond a stock block's
+     - 4,608.3 um2, 5.272 mW, 255 stalled-die records; SIGNOFF PASS
+     - deep-1.rst
+   * - model-8
+     - bbfe3db
+     - timing models of the derivative against flat timing, both modes, SS and FF
+     - within 0.78 ps
+     - n/a
+     - within 0.46 ps
+     - n/a
+     - n/a
+     - four verdicts PASS
+     - deep-1.rst
