@@ -852,8 +852,8 @@ so a write and a read meet on one macro only at different addresses, as in relea
   ``scan_en``) that opens for that bank's write or read, so the clock pins of an idle bank stay
   still. Four gates per die give sixteen. The macros' own enables are the same bank signals, so
   the gates save power and do not carry function.
-- The pointers and the record count are 9 bits. The count can reach the walk limit plus six, 256,
-  which the 8-bit count of release 1.3 would wrap to 0.
+- The pointers and the record count are 9 bits. The walk limit plus the six records of four issue
+  slots is already 256, and the staging comes on top, so the 8-bit count of release 1.3 would wrap.
 
 The flags keep the derivation of release 1.3 with a depth of 256:
 

@@ -458,3 +458,15 @@ Liberty and are estimates.
      - n/a
      - four verdicts PASS
      - deep-1.rst
+   * - release-1.5
+     - b475a60
+     - ``make signoff-deep`` from a clean checkout, ``--release`` on the same build, ``make
+       handoff-deep``, ``make model-check`` on the 1.5 views, ``make stall-1.3``, ``make signoff``,
+       ``make signoff-fence`` and ``make signoff-1100``
+     - +23.9
+     - 0
+     - +5.5 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layout and hand-off equal to deep-1, file for file; SIGNOFF PASS for 1.5, 1.4, 1.3 and 1.2
+     - release-1.5.rst
