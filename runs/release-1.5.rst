@@ -58,7 +58,8 @@ We cloned b475a60 into a fresh folder with ``build`` linked to an empty one, cop
 
 The derivative's patches reached none of the 1.2, 1.3 and 1.4 builds. ``.ci/run`` on a second clean
 clone of b475a60 with an empty ``HOME`` printed ``ci: 13 passed, 0 failed`` in 531 s, while the
-release run used the same cores.
+release run used the same cores. On a clean clone of the record commit b6e2776, with the machine
+otherwise idle, it printed the same in 370 s.
 
 The release build's ``7_eco.def``, ``.v``, ``.spef`` and ``.gds`` of the derivative, and every file
 of its hand-off folder, have the same sha256 as those of the working build that deep-1 signed off,
