@@ -7,6 +7,10 @@ PERIOD_NS ?= 1.0
 BENCH_RTL_DIR ?= rtl
 SIM_RTL = $(sort $(wildcard $(BENCH_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 SIM_MODELS = $(sort $(wildcard sim/*.sv))
+
+# BENCH_MODELS replaces the cell and macro models of the bench, such as by the derivative's macro
+# model that watches the bank clocks, with the bench package that it reports to.
+BENCH_MODELS ?= $(SIM_MODELS)
 BENCH_TOP = tile_router_tb
 BENCH_TB ?= tb/$(BENCH_TOP).sv
 XCHECK_TOP = tile_router_xcheck_tb
@@ -27,12 +31,12 @@ cases:
 	python3 model/gen_cases.py
 
 # BENCH
-$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(BENCH_TB)
+$(SIM_DIR)/obj/bench: $(SIM_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	@test -n "$(strip $(SIM_RTL))" || { echo "bench: no RTL in $(BENCH_RTL_DIR)"; exit 1; }
 	mkdir -p $(SIM_DIR)/obj
 	poppy verilate --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench \
-	  $(SIM_RTL) $(SIM_MODELS) $(BENCH_TB) > $(SIM_DIR)/build.log 2>&1 \
+	  $(SIM_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 bench-build: $(SIM_DIR)/obj/bench
