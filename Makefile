@@ -349,7 +349,7 @@ DEEP_PLAN := PLAN_FROZEN_OUTLINE="$(DEEP_OUTLINE)" PLAN_MACROS_PER_DIE=4
 DEEP_SIGNOFF_ARGS ?=
 
 .PHONY: signoff-deep checks-deep handoff-deep handoff-deep-views handoff-deep-update
-.PHONY: macro-crossings macro-power stall-1.3 full-queue-deep
+.PHONY: macro-crossings macro-power stall-1.3 full-queue-deep full-queue-deep-1.3
 
 signoff-deep: pnr-deep
 	$(MAKE) --no-print-directory checks-deep
@@ -398,18 +398,33 @@ macro-power:
 	python3 scripts/macro_power.py $(DEEP_SIGNOFF_RUN)/report.json --macros 16 \
 	  --reference $(MACRO_POWER_1.3) --reference-macros 8 | tee $(DEEP_DIR)/macro_power.rpt
 
+# DERIVATIVE BENCH OUTSIDE THE SIGN-OFF
+# The derivative's macro model watches the bank clocks and reports to a package of the bench, which
+# the bench needs in every build. Release 1.3's RTL has no bank gates, so runs of this bench on it
+# take the plain macro model and turn the watch off.
+DEEP_BENCH := BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv
+DEEP_BENCH_MODELS := sim/ICGx1_ASAP7_75t_R.sv $(DEEP_SOURCE_DIR)/tb/macro_clock_watch.sv \
+  $(DEEP_SOURCE_DIR)/tb/fakeregfile_128x64.sv
+DEEP_BENCH_ON_1.3 := $(DEEP_BENCH) BENCH_RTL_DIR=$(ECO_SOURCE_DIR)/rtl \
+  BENCH_MODELS="$(SIM_MODELS) $(DEEP_SOURCE_DIR)/tb/macro_clock_watch.sv"
+
 # CAPACITY RUN ON RELEASE 1.3
-# The derivative's bench, whose stall run gives the records that a stalled die takes, on the
-# release 1.3 RTL, for the figure beside the derivative's.
+# The derivative's stall run on the release 1.3 RTL, for the figure beside the derivative's.
 stall-1.3: deep-sources
-	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/stall_1.3 BENCH_RTL_DIR=$(ECO_SOURCE_DIR)/rtl \
-	  BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv BENCH_RUNS=test=stall
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/stall_1.3 $(DEEP_BENCH_ON_1.3) \
+	  BENCH_RUNS=test=stall,macro_clocks=off
+
+# The derivative's full-queue case on the release 1.3 RTL. It fails by design, first by its stop
+# check, which prints the count of die 0 at which the west port stopped.
+full-queue-deep-1.3: deep-sources
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep_1.3 $(DEEP_BENCH_ON_1.3) \
+	  BENCH_RUNS=test=full_queue_deep,macro_clocks=off
 
 # The release 1.3 full-queue case on the derivative. Its stops are set for 128-entry queues, so
 # it fails there by design, and the derivative's bench runs full_queue_deep in its place.
 full-queue-deep: deep-sources
-	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep BENCH_RTL_DIR=$(DEEP_SOURCE_DIR)/rtl \
-	  BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv BENCH_RUNS=test=full_queue
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep $(DEEP_BENCH) \
+	  BENCH_RTL_DIR=$(DEEP_SOURCE_DIR)/rtl BENCH_MODELS="$(DEEP_BENCH_MODELS)" BENCH_RUNS=test=full_queue
 
 # HAND-OFF OF THE DERIVATIVE
 handoff-deep-views:

@@ -21,10 +21,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # QUEUE MACRO
-# The kit's simulation model of this macro has other pins, so our own model stands in.
+# The kit's simulation model of this macro has other pins, so our own model stands in. The
+# derivative's copy also watches the bank clocks at the macro's pins and reports to the bench's
+# package macro_clock_watch, which comes first so that every build of the model has it.
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["build/deep/src/tb/macro_clock_watch.sv", "build/deep/src/tb/fakeregfile_128x64.sv"]
 
 # STRUCTURE
 [[allow]]
