@@ -287,7 +287,9 @@ The derivative's plan was reviewed against the requirements, the whole plan and 
 the 9-bit pointers and count, the read data's timing from a far pair, the ready path, the bank
 select and the fence's drain term were found sound. The requirement's 128-entry queues and eight
 macros are changed for the derivative alone, and every other requirement holds for it. D5 was
-found when the locked bench first ran on the derivative's RTL.
+found when the locked bench first ran on the derivative's RTL. D6 and D7 were found in the
+release 1.5 records, in its surviving mutant and in the failure of ``full_queue_deep`` on the 1.3
+RTL, and were fixed in the derivative's bench for release 1.5.1.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +351,26 @@ found when the locked bench first ran on the derivative's RTL.
      - ``full_queue_deep`` in the derivative's sign-off bench; ``make full-queue-deep`` shows the
        locked case's eight failures on the derivative, and ``full_queue_deep`` fails on the 1.3
        RTL (its first hold fill is never accepted)
+   * - D6
+     - The power goal rests on the bank clock gates, but no test saw them. With the test enable
+       of the die 2 bank 1 read gate stuck at 1 (sign-off mutant 12), that bank's read clocks
+       pulse at every edge, every port is unchanged, and the mutant survived release 1.5.
+     - moderate
+     - The derivative's macro model counts the edges at its clock pins and judges each edge
+       against its own ``wen_in`` and ``ren_in``, sampled by the bench's package once a cycle. The
+       bench fails the first idle, missed or repeated pulse of the 16 bank clocks, outside the
+       reset span, and reports each clock's pulses per die.
+     - the bank clock watch in every run of the derivative's sign-off bench and in its runs on
+       both netlists; mutant 12 caught (deep-2); RTL copies with a read gate's test enable at 1
+       and a write gate opened by every write to the die fail by it alone (``runs/checks.rst``)
+   * - D7
+     - ``full_queue_deep`` told 256 entries from 128 only by a side effect: on the 1.3 RTL its
+       first hold fill of 228 records is never accepted, and no check named the admission limit,
+       the walk limit or the depth.
+     - moderate
+     - The case carries the limits (240, 250, 256). With die 0 stalled the west port must stop
+       with die 0's count above the admission limit and within the depth, a 64-window box must
+       hold the walk with the count above the walk limit and within the depth, and the port, the
+       walk and every held record must come back after the release within set bounds.
+     - the named checks of ``full_queue_deep`` (stop at 252, walk hold at 254 on the
+       derivative); ``make full-queue-deep-1.3`` fails first by the stop check at 123

@@ -467,6 +467,8 @@ release 1.3 at 1.0 GHz.
 and ``make handoff-deep`` writes its hand-off to ``build/deep/handoff`` with the file names of the
 table above. Its small views are committed in ``handoff/1.5``. The figures below are those of run
 deep-1 and its model check model-8 (run record *The 256-entry derivative, first layout*).
+Release 1.5.1 adds two checks to the derivative's testbench and changes no file of the hand-off,
+so the views of ``handoff/1.5`` and the figures below stand for it as well.
 
 - Outline and pins. The die is 165.888 x 103.950 um (1.5958:1), with the core 2.16 um inside. The
   pins keep their names, widths, sides and order, spread over the new edges by the rules of

@@ -881,7 +881,20 @@ The full-queue case of release 1.3 (``full_queue``) expects the west port to sto
 records of a stalled die, and its stop and hold checks fail on the derivative while every record
 matches (``make full-queue-deep``). The derivative's bench runs ``full_queue_deep`` in its place,
 which the case generator writes from the same function with every fill and limit derived from a
-depth of 256.
+depth of 256. From release 1.5.1 the case also carries the limits and checks them by name. The
+count of a stalled die is taken at the ports as the records of its accepted packets that it has not
+taken, less the three of its port's output buffer. With die 0 stalled, the west port must stop with
+that count above 240 and at most 256, and behind a fill of 228 records a box of 64 windows that
+reach every die must hold the walk with the count above 250 and at most 256. After each release,
+``setup_ready`` must be back within two edges plus the fence bound of the edge at which die 0 is
+down to the limit again, the walk within two edges plus the 13-cycle latency bound, and every held
+record must arrive in order. The derivative gives 252 and 254, and the 1.3 RTL stops at 123.
+
+The bank clock gates carry no function, so no port shows one that opens too often. The
+derivative's bench therefore watches them at the macros: its model of ``fakeregfile_128x64``
+counts the edges at its ``wclk`` and ``rclk`` and judges each edge against its own ``wen_in`` and
+``ren_in``, sampled a quarter period before it. Outside a reset span a bank clock must pulse
+exactly at the edges at which its bank is written or read.
 
 Outline
 ~~~~~~~

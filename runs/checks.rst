@@ -192,10 +192,39 @@ The bad inputs were made in scratch folders and are not kept.
        with the case cut to 40 packets, on the 1.3 and derivative RTL
      - ``die 0 record 100 (command 35) is ..., expected ...`` and ``the case ran out of packets before
        setup_ready was 0 for 64 edges``, ``BENCH FAIL`` on each
-   * - ``full_queue_deep`` (derivative's bench)
+   * - ``full_queue_deep`` (derivative's bench, release 1.5)
      - the release 1.3 RTL
      - ``command 3464 not accepted for 20001 cycles``, ``BENCH FAIL``: the first hold fill of 228
        records is never accepted by 128-entry queues
+   * - queue-limit checks of ``full_queue_deep`` (derivative's bench, from e4a83e4)
+     - the release 1.3 RTL (``make full-queue-deep-1.3``); copies of the derivative's RTL with the
+       admission limit 26 below the walk limit, the admission limit equal to the walk limit, the
+       walk limit at depth - 12, the walk limit at depth + 2, the admission flag one edge late and
+       the walk flag one edge late; copies of the case without its limits command and without its
+       last resume check
+     - ``west port stopped with die 0 holding 123 records, not past the admission limit 240`` as the
+       first ``BENCH FAIL`` on 1.3; on the copies ``... holding 234 records, not past the admission
+       limit 240``, ``... holding 261 records, more than the queue depth 256``, ``walk held with
+       die 0 holding 248 records, not past the walk limit 250``, ``walk went on until die 0 held 262
+       records, more than the queue depth 256``, ``... but setup_ready still 0 after edge d + 6``
+       and ``... but die 1 has no further record of the walk after edge d + 15``. The second and
+       third of these are preceded by a latency failure of the same run. The damaged cases give
+       ``stop check without the queue limits of the case`` and ``a queue limit check is still
+       open at the end of the case``
+   * - bank clock watch (derivative's bench and macro model, from e4a83e4)
+     - copies of the derivative's RTL with the test enable of the die 2 bank 1 read gate tied to 1
+       (as mutant 12), with the die 1 bank 0 write gate opened by every write to the die, and with
+       the die 0 bank 1 write gate's enable tied to 0; the plain macro model of ``sim/``; the
+       watching model on the release 1.3 RTL; ``+macro_clocks=of``
+     - all 11 runs fail on each RTL copy. The first two fail by the watch alone, with ``macro clock
+       of die 2 bank 1 read port (low half) at edge 8: idle pulse`` and ``macro clock of die 1 bank
+       0 write port (low half) at edge 741: idle pulse`` (workload run), and pass every run with
+       ``+macro_clocks=off``. The third gives ``... at edge 741: missed pulse`` two edges ahead of
+       ``die 0 record 128 (command 47) is 000...0, expected ...``. The plain model gives ``16 of the
+       16 macros never reported`` and ``32 of the 32 macro clock pins had no judged edge``, the 1.3
+       RTL ``8 macro name faults, the first: macro name ...queue[0].die_queue.low_half.macro is
+       not a bank macro of a die queue``, and the bad plusarg ``+macro_clocks=of, expected on or
+       off``, ``BENCH FAIL`` on each
    * - bench and four-state guards on an empty RTL folder
      - ``BENCH_RTL_DIR`` and ``XCHECK_RTL_DIR`` pointed at an empty folder
      - before the fix the guards passed and the simulator failed in elaboration; from 547767e:
@@ -464,7 +493,7 @@ explained from the RTL in the record of the change (Equal register bits).
 Surviving mutants of the derivative
 -----------------------------------
 
-The derivative's sign-off run (deep-1) leaves three survivors::
+The derivative's sign-off run of release 1.5 (deep-1) left three survivors::
 
     survivor 12 (all): .../deep/src/rtl/tr_clock_gate.sv:10: queue[0].die_queue.bank_gates[0].read_gate.test_enable stuck at 1 at pin SE of queue[2].die_queue.bank_gates[1].read_gate.gate
     survivor 26 (all): bit 0 of 'dies[remap_die(2'(home), enable)] = 1'b1' stuck at 0 in 'or', in the logic of walker.first_reach (Yosys's $or, pin B, bit 0 of 4)
@@ -476,9 +505,9 @@ because each macro clock now comes from a bank gate.
 
 Mutant 12 holds the test enable of one bank read gate (die 2, bank 1) at 1, so the gate passes
 every clock edge to the read clocks of ``bank1_low`` and ``bank1_high``. Both macros read only
-while ``ren_in`` is 1, and ``ren_in`` is the same bank read signal that opens the gate in the design,
-so the extra edges read nothing and leave ``rdata_out`` unchanged. No port can differ, and only the
-macros' clock power changes. We argued this from the RTL and the macro model and did not run the
-port-trace comparison for it. The bench is unchanged for it, since a test at the ports cannot catch
-it.
-
+while ``ren_in`` is 1, so no port can differ and only the macros' clock power changes. Release 1.5
+left the bench unchanged for it. From e4a83e4 the derivative's macro model watches its own clock
+pins against its own enables, and the bench fails the first edge at which a bank clock pulses
+without an access or misses one (design review D6). The sign-off run deep-2 catches mutant 12 in
+its stall run, and the draw is otherwise unchanged: 29 of 30 mutants caught over all modules (one
+proved equivalent) and 19 of 20 in control logic, with 26 and 96 left.

@@ -470,3 +470,15 @@ Liberty and are estimates.
      - 0 deck markers beyond a stock block's
      - layout and hand-off equal to deep-1, file for file; SIGNOFF PASS for 1.5, 1.4, 1.3 and 1.2
      - release-1.5.rst
+   * - deep-2
+     - e4a83e4 (working build)
+     - ``make signoff-deep`` with the derivative's bench change: the bank clock watch and the
+       queue-limit checks of ``full_queue_deep``
+     - +23.9
+     - 0
+     - +5.5 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layout equal to deep-1, file for file; mutants 29 of 30 and 19 of 20 (12 caught); counts 252
+       and 254; SIGNOFF PASS
+     - deep-2.rst
