@@ -482,3 +482,16 @@ Liberty and are estimates.
      - layout equal to deep-1, file for file; mutants 29 of 30 and 19 of 20 (12 caught); counts 252
        and 254; SIGNOFF PASS
      - deep-2.rst
+   * - release-1.5.1
+     - daa6af7
+     - ``make signoff-deep`` from a clean checkout, ``--release`` on the same build, ``make
+       handoff-deep``, ``make model-check`` on its views, ``make stall-1.3``, ``make
+       full-queue-deep-1.3``, ``make signoff``, ``make signoff-fence`` and ``make signoff-1100``
+     - +23.9
+     - 0
+     - +5.5 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layout and hand-off equal to release 1.5, file for file; mutant 12 caught; SIGNOFF PASS for
+       1.5.1, 1.4, 1.3 and 1.2
+     - release-1.5.1.rst
