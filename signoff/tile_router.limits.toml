@@ -61,6 +61,6 @@ min = 1.592
 max = 1.608
 
 [[goal]]
-figure = "die_area_um2"            # 6,142 um2 of cells and macros at freeze, at 52% of the core, with its ring
+figure = "die_area_um2"            # 6,091 um2 of cells and macros at freeze, at 52% of the core, with its ring
 min = 12600
 max = 12900
