@@ -99,24 +99,23 @@ eqcheck: $(NETLIST)
 	} > $(EQCHECK_DIR)/job.yaml
 	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml 2>&1 | tee run.log
 
-# RELEASE 1.3 NETLIST
+# 1.0 GHZ NETLIST OF RELEASE 1.6
 # The patched RTL of eco/ (make eco-sources), synthesized as the release 1.2
-# RTL is. It is the sign-off reference of the metal-only change, and the
-# change itself is made in the layout with spare gates.
-FENCE_SYNTH_DIR := $(BUILD)/eco/synth
-FENCE_RTL := $(ROOT)/build/eco/src/rtl
+# RTL is, for the 1.0 GHz layout of release 1.6 and its sign-off.
+G1000_SYNTH_DIR := $(BUILD)/eco/synth
+G1000_RTL := $(ROOT)/build/eco/src/rtl
 
-$(FENCE_SYNTH_DIR)/tile_router.v: $(ROOT)/build/eco/src/applied $(CONSTRAINTS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR)/kit_transition.txt
-	mkdir -p $(FENCE_SYNTH_DIR)
-	rm -f $(FENCE_SYNTH_DIR)/run.json
+$(G1000_SYNTH_DIR)/tile_router.v: $(ROOT)/build/eco/src/applied $(CONSTRAINTS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR)/kit_transition.txt
+	mkdir -p $(G1000_SYNTH_DIR)
+	rm -f $(G1000_SYNTH_DIR)/run.json
 	cd $(ROOT) && GRADE_KIT_TRANSITION_PS=$$(cat $(SYNTH_DIR)/kit_transition.txt) \
-	  gatesyn --run-record $(FENCE_SYNTH_DIR)/run.json tools/synth.tcl $(FENCE_SYNTH_DIR) $(THREADS) $(FENCE_RTL) \
-	  2>&1 | tee $(FENCE_SYNTH_DIR)/synth.log
-	@if grep -q 'SDC-002' $(FENCE_SYNTH_DIR)/synth.log; then \
-	  echo "synth: constraints not applied"; grep 'SDC-002' $(FENCE_SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
+	  gatesyn --run-record $(G1000_SYNTH_DIR)/run.json tools/synth.tcl $(G1000_SYNTH_DIR) $(THREADS) $(G1000_RTL) \
+	  2>&1 | tee $(G1000_SYNTH_DIR)/synth.log
+	@if grep -q 'SDC-002' $(G1000_SYNTH_DIR)/synth.log; then \
+	  echo "synth: constraints not applied"; grep 'SDC-002' $(G1000_SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
 
-.PHONY: synth-fence
-synth-fence: $(FENCE_SYNTH_DIR)/tile_router.v
+.PHONY: synth-1000
+synth-1000: $(G1000_SYNTH_DIR)/tile_router.v
 
 # 1.1 GHZ GRADE NETLIST
 # The grade's copy of the sources (release 1.3 with the patches of eco/1100/),
