@@ -7,7 +7,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
 
-.PHONY: all test ci ci-function ci-layout ci-1100 ci-deep ci-summary signoff
+.PHONY: all test ci ci-function ci-layout ci-1000 ci-1100 ci-deep ci-summary signoff
 
 all: synth pnr-views pnr-pictures
 
@@ -15,18 +15,24 @@ all: synth pnr-views pnr-pictures
 test: model-test bench xcheck
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-layout ci-1100 ci-deep
+ci: ci-function ci-layout ci-1000 ci-1100 ci-deep
 
-# The release 1.3 bench runs on the patched RTL, patches applied to a copy.
+# The bench of release 1.6 runs on the patched RTL, patches applied to a copy.
 ci-function: model-test eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	signoff run $(FENCE_CONFIG) --only design,bench --out build/signoff_ci_fence
+	signoff run $(G1000_CONFIG) --only design,bench --out build/signoff_ci_1000
 
 # The layout path stops at global placement, where the scan chains are stitched. Its netlist is
 # proved equal to the RTL, and its DEF holds the constraints and taps to the specification.
 ci-layout: synth pnr-global-place pnr-check-plan
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/global_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def --out build/signoff_early
+
+# The 1.0 GHz layout of release 1.6: its synthesis and layout through global placement with the
+# plan check and the early sign-off run.
+ci-1000: synth-1000
+	$(MAKE) --no-print-directory pnr-global-place pnr-check-plan $(G1000_FLOW)
+	signoff run $(G1000_CONFIG) --early $(G1000_DIR)/flow/global_place.def --out build/signoff_early_1000
 
 # The 1.1 GHz grade: its design and bench on its patched RTL at 909 ps, and its synthesis and
 # layout through global placement with the plan check and the early sign-off run.
@@ -42,10 +48,10 @@ ci-deep: deep-sources synth-deep
 	$(MAKE) --no-print-directory pnr-global-place pnr-check-plan $(DEEP_FLOW) $(DEEP_PLAN)
 	signoff run $(DEEP_CONFIG) --early $(DEEP_DIR)/flow/global_place.def --out build/signoff_early_deep
 
-# Make stops at the first step that fails, so reaching this line means that all thirteen passed.
+# Make stops at the first step that fails, so reaching this line means that all sixteen passed.
 ci: ci-summary
-ci-summary: ci-function ci-layout ci-1100 ci-deep
-	@echo "ci: 13 passed, 0 failed"
+ci-summary: ci-function ci-layout ci-1000 ci-1100 ci-deep
+	@echo "ci: 16 passed, 0 failed"
 
 # SIGN-OFF
 # The ECO layout is the one signed off and handed off.
@@ -73,13 +79,14 @@ xcheck-1.2:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FINAL).v XCHECK_DIR=build/tb/xcheck_1.2 \
 	  XCHECK_MODELS="build/own/scan_shift/cells.v build/own/scan_shift/clock_gates.v"
 
-# RELEASE 1.3 SOURCES
-# The fence change leaves rtl/, tb/, tests/cases/ and model/ as release 1.2 has them, so that make
-# still rebuilds the 1.2 layout. Its RTL and bench changes are patches in eco/, applied here in this
-# order to a fresh copy. The copy is made again whenever a patch or a copied file changes. The
-# patches are named, so that those of a later grade in a folder below never reach this copy.
+# RELEASE 1.6 SOURCES
+# rtl/, tb/, tests/cases/ and model/ stay as release 1.2 has them, so that make still rebuilds the
+# 1.2 layout. The fence packet and the reset mend of setup_ready are patches in eco/ to the RTL and
+# the bench, applied here in this order to a fresh copy. The copy is made again whenever a patch or
+# a copied file changes. The patches are named, so that those of a grade or derivative in a folder
+# below never reach this copy.
 ECO_SOURCE_DIR := $(ROOT)/build/eco/src
-ECO_PATCHES := eco/fence_rtl.patch eco/fence_bench.patch
+ECO_PATCHES := eco/fence_rtl.patch eco/fence_bench.patch eco/reset_rtl.patch eco/reset_bench.patch
 ECO_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex)
 
 $(ECO_SOURCE_DIR)/applied: $(ECO_PATCHES) $(ECO_COPIED)
@@ -130,68 +137,78 @@ handoff-update: handoff-views
 	mkdir -p handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
 
-# RELEASE 1.3
-# make signoff-fence rebuilds the 1.2 layout from this commit, applies the fence change in metal
-# (make pnr-fence) and signs off the 1.3 layout with its own configuration, after the project's
-# own checks on it. Its hand-off goes to build/handoff_fence, and the small views are committed
-# in handoff/1.3, so that those of release 1.2 stay as they were.
-FENCE_CONFIG := signoff/tile_router_fence.toml
-FENCE_LAYOUT := $(PNR_FENCE_RESULTS)/8_fence
-FENCE_HANDOFF_DIR := $(PNR_PROJECT)/build/handoff_fence
-FENCE_SIGNOFF_RUN := build/signoff/tile_router-fence
-FENCE_CHECKS := CHECKS_NETLIST=$(FENCE_LAYOUT).v CHECKS_ODB=$(FENCE_LAYOUT).odb \
-  CHECKS_SPEF=$(FENCE_LAYOUT).spef CHECKS_DIR=$(PNR_PROJECT)/build/own_fence
-FENCE_HANDOFF := HANDOFF_DIR=$(FENCE_HANDOFF_DIR) HANDOFF_LAYOUT=$(FENCE_LAYOUT) \
-  HANDOFF_STAMP=$(PNR_DIR)/stamps/handoff_fence_inputs HANDOFF_LOG_STEM=9_handoff_fence \
-  SIGNOFF_RUN=$(FENCE_SIGNOFF_RUN)
+# RELEASE 1.6: THE 1.0 GHZ LAYOUT
+# The function of release 1.3 with the reset mend of setup_ready, laid out at 1.0 GHz on the
+# outline and pins of release 1.2 with its settings and flow/config_1000.mk (doc/plan.rst, Release
+# 1.6). Its netlist is the
+# patched copy's (make synth-1000), and synthesis, layout, own checks and hand-off write to
+# build/eco and build/g1000, so nothing of it reaches the 1.2 build.
+G1000_CONFIG := signoff/tile_router_1000.toml
+G1000_DIR := $(ROOT)/build/g1000
+G1000_FLOW := PNR_DIR=$(G1000_DIR)/flow PNR_NETLIST=$(G1000_SYNTH_DIR)/tile_router.v \
+  PNR_CONFIG=$(ROOT)/flow/config_1000.mk PNR_CONFIG_FILES="$(ROOT)/flow/config.mk $(ROOT)/flow/config_1000.mk" \
+  PNR_VIEWS=$(G1000_DIR)/views PLAN_PENDING_PREFIX=plan_1000_
+G1000_LAYOUT := $(G1000_DIR)/flow/results/asap7/tile_router/base/7_eco
+G1000_SIGNOFF_RUN := build/signoff/tile_router_1000
+G1000_CHECKS := CHECKS_NETLIST=$(G1000_LAYOUT).v CHECKS_ODB=$(G1000_LAYOUT).odb \
+  CHECKS_SPEF=$(G1000_LAYOUT).spef CHECKS_DIR=$(G1000_DIR)/own
+G1000_HANDOFF_DIR := $(G1000_DIR)/handoff
+G1000_HANDOFF := $(G1000_FLOW) HANDOFF_DIR=$(G1000_HANDOFF_DIR) HANDOFF_LAYOUT=$(G1000_LAYOUT) \
+  HANDOFF_STAMP=$(G1000_DIR)/flow/stamps/handoff_inputs SIGNOFF_RUN=$(G1000_SIGNOFF_RUN)
 # For example --release
-FENCE_SIGNOFF_ARGS ?=
+G1000_SIGNOFF_ARGS ?=
 
-.PHONY: signoff-fence fence-checks handoff-fence handoff-fence-views handoff-fence-update fence-pins
+.PHONY: pnr-1000 pnr-1000-pictures signoff-1000 checks-1000
+.PHONY: handoff-1000 handoff-1000-views handoff-1000-update pins-1000
 
-signoff-fence: synth pnr-eco eco-sources synth-fence pnr-fence
-	$(MAKE) --no-print-directory fence-checks
-	$(MAKE) --no-print-directory handoff-fence-views
-	signoff run $(FENCE_CONFIG) $(FENCE_SIGNOFF_ARGS)
+pnr-1000: eco-sources synth-1000
+	$(MAKE) --no-print-directory pnr-eco $(G1000_FLOW)
 
-# The own checks of release 1.2, on the 1.3 layout and netlists: scan shift, clock tree and
-# clock layers, the four-state check of the patched RTL and of both netlists, equal registers
-# of the patched netlist, the SLVT share and the plan check with the spares that the change used.
-# The 1.2 netlist's cell models come from a scan shift run of its own.
-fence-checks:
-	$(MAKE) --no-print-directory own-checks $(FENCE_CHECKS)
-	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_SOURCE_DIR)/rtl XCHECK_RTL_LOG=build/tb/xcheck_fence_rtl
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory xcheck-1.2
-	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FENCE_LAYOUT).v XCHECK_DIR=build/tb/xcheck_1.3 \
-	  XCHECK_MODELS="build/own_fence/scan_shift/cells.v build/own_fence/scan_shift/clock_gates.v"
-	$(MAKE) --no-print-directory equal-registers EQUAL_REGISTERS_NETLIST=$(FENCE_SYNTH_DIR)/tile_router.v
-	$(MAKE) --no-print-directory slvt NETLIST=$(FENCE_LAYOUT).v
-	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(FENCE_LAYOUT).def
+pnr-1000-pictures: pnr-1000
+	$(MAKE) --no-print-directory pnr-pictures $(G1000_FLOW)
 
-handoff-fence-views:
-	$(MAKE) --no-print-directory handoff-views $(FENCE_HANDOFF)
-	$(MAKE) --no-print-directory fence-pins
+signoff-1000: pnr-1000
+	$(MAKE) --no-print-directory checks-1000
+	$(MAKE) --no-print-directory handoff-1000-views
+	signoff run $(G1000_CONFIG) $(G1000_SIGNOFF_ARGS)
 
-# The change moves no pin: the pin report of 1.3 equals that of 1.2 below its first line,
+# The own checks of release 1.2 on the 1.0 GHz layout: scan shift, clock tree and clock layers,
+# the four-state check of the patched RTL and of the netlist, equal registers, the SLVT share and
+# the plan check with the spare cells.
+checks-1000:
+	$(MAKE) --no-print-directory own-checks $(G1000_CHECKS)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_SOURCE_DIR)/rtl XCHECK_RTL_LOG=build/tb/xcheck_1000_rtl
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(G1000_LAYOUT).v XCHECK_DIR=build/tb/xcheck_1000 \
+	  XCHECK_MODELS="$(G1000_DIR)/own/scan_shift/cells.v $(G1000_DIR)/own/scan_shift/clock_gates.v"
+	$(MAKE) --no-print-directory equal-registers EQUAL_REGISTERS_NETLIST=$(G1000_SYNTH_DIR)/tile_router.v
+	$(MAKE) --no-print-directory slvt NETLIST=$(G1000_LAYOUT).v
+	$(MAKE) --no-print-directory pnr-check-plan PNR_PLAN_DEF=$(G1000_LAYOUT).def $(G1000_FLOW)
+
+handoff-1000-views:
+	$(MAKE) --no-print-directory handoff-views $(G1000_HANDOFF)
+	$(MAKE) --no-print-directory pins-1000
+
+# Every layout keeps the pins of release 1.2: its pin report equals 1.2's below the first line,
 # which names the layout it was written from.
-fence-pins:
-	tail -n +2 handoff/tile_router_pins.rpt | cmp - <(tail -n +2 $(FENCE_HANDOFF_DIR)/tile_router_pins.rpt) \
-	  && echo "fence pins: the 1.3 pin report equals the 1.2 one"
+PINS_1.2 := handoff/tile_router_pins.rpt
 
-handoff-fence: handoff-fence-views
-	$(MAKE) --no-print-directory handoff $(FENCE_HANDOFF)
+pins-1000:
+	tail -n +2 $(PINS_1.2) | cmp - <(tail -n +2 $(G1000_HANDOFF_DIR)/tile_router_pins.rpt) \
+	  && echo "pins: the 1.0 GHz layout's pin report equals the 1.2 one"
 
-handoff-fence-update: handoff-fence-views
-	mkdir -p handoff/1.3
-	cp $(addprefix $(FENCE_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.3/
+handoff-1000: handoff-1000-views
+	$(MAKE) --no-print-directory handoff $(G1000_HANDOFF)
 
-# RELEASE 1.4: THE 1.1 GHZ GRADE
-# The grade lays the release 1.3 function out a second time at 909 ps (doc/plan.rst, The 1.1 GHz
-# grade). Its RTL is the patched copy of release 1.3 with the patches of eco/1100/ applied on top,
+handoff-1000-update: handoff-1000-views
+	mkdir -p handoff/1.6/1000
+	cp $(addprefix $(G1000_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.6/1000/
+
+# RELEASE 1.6: THE 1.1 GHZ GRADE
+# The grade lays the function of the 1.0 GHz layout out a second time at 909 ps (doc/plan.rst, The
+# 1.1 GHz grade). Its RTL is the patched copy of eco/ with the patches of eco/1100/ applied on top,
 # in a copy of its own, and its design file is patched there to the grade's clock. The bench and
-# its cases stay those of the 1.3 copy. Synthesis, layout, own checks and hand-off write to
-# build/g1100, so nothing of the grade reaches the 1.2 and 1.3 builds.
+# its cases stay those of the patched copy. Synthesis, layout, own checks and hand-off write to
+# build/g1100, so nothing of the grade reaches the other builds.
 G1100_CONFIG := signoff/tile_router_1100.toml
 G1100_DIR := $(ROOT)/build/g1100
 G1100_SOURCE_DIR := $(G1100_DIR)/src
@@ -287,24 +304,24 @@ handoff-1100-views:
 	$(MAKE) --no-print-directory handoff-views $(G1100_HANDOFF)
 	$(MAKE) --no-print-directory pins-1100
 
-# The grade keeps the pins of release 1.3: its pin report equals 1.3's below the first line.
+# The grade keeps the pins of release 1.2: its pin report equals 1.2's below the first line.
 pins-1100:
-	tail -n +2 handoff/1.3/tile_router_pins.rpt | cmp - <(tail -n +2 $(G1100_HANDOFF_DIR)/tile_router_pins.rpt) \
-	  && echo "pins: the 1.1 GHz grade's pin report equals the 1.3 one"
+	tail -n +2 $(PINS_1.2) | cmp - <(tail -n +2 $(G1100_HANDOFF_DIR)/tile_router_pins.rpt) \
+	  && echo "pins: the 1.1 GHz grade's pin report equals the 1.2 one"
 
 handoff-1100: handoff-1100-views
 	$(MAKE) --no-print-directory handoff $(G1100_HANDOFF)
 
 handoff-1100-update: handoff-1100-views
-	mkdir -p handoff/1.4
-	cp $(addprefix $(G1100_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.4/
+	mkdir -p handoff/1.6/1100
+	cp $(addprefix $(G1100_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.6/1100/
 
-# RELEASE 1.5: THE DERIVATIVE WITH 256-ENTRY DIE QUEUES
-# The derivative is the release 1.3 function with every die queue doubled to 256 records in four
-# macros (doc/plan.rst, The 256-entry derivative). Its RTL, bench and design-file changes are the
-# patches of eco/deep/, applied on top of the patched copy of release 1.3 in a copy of its own.
+# RELEASE 1.6: THE DERIVATIVE WITH 256-ENTRY DIE QUEUES
+# The derivative is the function of the 1.0 GHz layout with every die queue doubled to 256 records
+# in four macros (doc/plan.rst, The 256-entry derivative). Its RTL, bench and design-file changes
+# are the patches of eco/deep/, applied on top of the patched copy of eco/ in a copy of its own.
 # Synthesis, layout, own checks and hand-off write to build/deep, so nothing of the derivative
-# reaches the 1.2, 1.3 and 1.4 builds.
+# reaches the other builds.
 DEEP_CONFIG := signoff/tile_router_deep.toml
 DEEP_DIR := $(ROOT)/build/deep
 DEEP_SOURCE_DIR := $(DEEP_DIR)/src
@@ -349,7 +366,7 @@ DEEP_PLAN := PLAN_FROZEN_OUTLINE="$(DEEP_OUTLINE)" PLAN_MACROS_PER_DIE=4
 DEEP_SIGNOFF_ARGS ?=
 
 .PHONY: signoff-deep checks-deep handoff-deep handoff-deep-views handoff-deep-update
-.PHONY: macro-crossings macro-power stall-1.3 full-queue-deep full-queue-deep-1.3
+.PHONY: macro-crossings macro-power stall-128 full-queue-deep full-queue-deep-128
 
 signoff-deep: pnr-deep
 	$(MAKE) --no-print-directory checks-deep
@@ -390,37 +407,38 @@ slack-classes-deep:
 	  SLACK_CLASSES_REPORT=$(DEEP_DIR)/slack_classes.rpt
 
 # MACRO POWER
-# The derivative's macro and standard-cell power on the workload beside release 1.3's, which its
-# sign-off run of release 1.3's release check read (runs/release-1.5.rst).
-MACRO_POWER_1.3 := release_1.3 68.22 4.918
+# The derivative's macro and standard-cell power on the workload beside the 1.0 GHz layout's, which
+# its sign-off run read (runs/reset-1.rst).
+MACRO_POWER_1000 := 1.0_GHz_layout 68.22 4.918
 
 macro-power:
 	python3 scripts/macro_power.py $(DEEP_SIGNOFF_RUN)/report.json --macros 16 \
-	  --reference $(MACRO_POWER_1.3) --reference-macros 8 | tee $(DEEP_DIR)/macro_power.rpt
+	  --reference $(MACRO_POWER_1000) --reference-macros 8 | tee $(DEEP_DIR)/macro_power.rpt
 
 # DERIVATIVE BENCH OUTSIDE THE SIGN-OFF
 # The derivative's macro model watches the bank clocks and reports to a package of the bench, which
-# the bench needs in every build. Release 1.3's RTL has no bank gates, so runs of this bench on it
-# take the plain macro model and turn the watch off.
+# the bench needs in every build. The RTL of the 128-entry queues has no bank gates, so runs of this
+# bench on it take the plain macro model and turn the watch off.
 DEEP_BENCH := BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv
 DEEP_BENCH_MODELS := sim/ICGx1_ASAP7_75t_R.sv $(DEEP_SOURCE_DIR)/tb/macro_clock_watch.sv \
   $(DEEP_SOURCE_DIR)/tb/fakeregfile_128x64.sv
-DEEP_BENCH_ON_1.3 := $(DEEP_BENCH) BENCH_RTL_DIR=$(ECO_SOURCE_DIR)/rtl \
+DEEP_BENCH_ON_128 := $(DEEP_BENCH) BENCH_RTL_DIR=$(ECO_SOURCE_DIR)/rtl \
   BENCH_MODELS="$(SIM_MODELS) $(DEEP_SOURCE_DIR)/tb/macro_clock_watch.sv"
 
-# CAPACITY RUN ON RELEASE 1.3
-# The derivative's stall run on the release 1.3 RTL, for the figure beside the derivative's.
-stall-1.3: deep-sources
-	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/stall_1.3 $(DEEP_BENCH_ON_1.3) \
+# CAPACITY RUN ON THE 128-ENTRY QUEUES
+# The derivative's stall run on the RTL of the 1.0 GHz layout, for the figure beside the
+# derivative's.
+stall-128: deep-sources
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/stall_128 $(DEEP_BENCH_ON_128) \
 	  BENCH_RUNS=test=stall,macro_clocks=off
 
-# The derivative's full-queue case on the release 1.3 RTL. It fails by design, first by its stop
-# check, which prints the count of die 0 at which the west port stopped.
-full-queue-deep-1.3: deep-sources
-	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep_1.3 $(DEEP_BENCH_ON_1.3) \
+# The derivative's full-queue case on the RTL of the 1.0 GHz layout. It fails by design, first by
+# its stop check, which prints the count of die 0 at which the west port stopped.
+full-queue-deep-128: deep-sources
+	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep_128 $(DEEP_BENCH_ON_128) \
 	  BENCH_RUNS=test=full_queue_deep,macro_clocks=off
 
-# The release 1.3 full-queue case on the derivative. Its stops are set for 128-entry queues, so
+# The full-queue case of the 128-entry queues on the derivative. Its stops are set for them, so
 # it fails there by design, and the derivative's bench runs full_queue_deep in its place.
 full-queue-deep: deep-sources
 	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep $(DEEP_BENCH) \
@@ -434,8 +452,8 @@ handoff-deep: handoff-deep-views
 	$(MAKE) --no-print-directory handoff $(DEEP_HANDOFF)
 
 handoff-deep-update: handoff-deep-views
-	mkdir -p handoff/1.5
-	cp $(addprefix $(DEEP_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.5/
+	mkdir -p handoff/1.6/deep
+	cp $(addprefix $(DEEP_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/1.6/deep/
 
 # TIMING MODEL CHECK
 # Each model is timed as a black box under the hand-off constraints of its

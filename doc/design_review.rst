@@ -374,3 +374,34 @@ RTL, and were fixed in the derivative's bench for release 1.5.1.
        walk and every held record must come back after the release within set bounds.
      - the named checks of ``full_queue_deep`` (stop at 252, walk hold at 254 on the
        derivative); ``make full-queue-deep-1.3`` fails first by the stop check at 123
+
+Review of the reset of the setup port (release 1.6)
+---------------------------------------------------
+
+R1 was found against the requirement that no port accepts a transfer while the logic behind it is in
+reset, in a run that reset an idle router with a packet offered for the edge after the reset edge.
+It was fixed in the RTL of every layout for release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Let edge r be the first edge at which ``rst_n`` is sampled 0. ``setup_ready``'s register was
+       cleared from the first reset stage, which still holds 1 at edge r, so an idle router kept
+       ``setup_ready`` at 1 after edge r, took a packet offered for edge r + 1 and lost it in the
+       reset: primitive setup saw a completed handshake for a packet that never left a die port.
+       The bench checked ready and valid only from edge r + 2.
+     - serious
+     - ``rst_n`` clears the register at edge r, and the first stage keeps it clear to edge h
+       (interface note, Reset). The path from the pin to the register is timed with the pin's
+       600 ps budget. The dies' valid flags keep their clear from the first stage: a record taken
+       at edge r + 1 reaches a die whose own logic is not in reset.
+     - the bench's check that ``setup_ready`` is 0 in the cycle after edge r, at every reset of
+       every run; the reset and fence cases fail by it on the release 1.3 RTL
+       (``runs/checks.rst``); the timing of the three layouts of release 1.6 in their sign-off

@@ -159,7 +159,8 @@ clock-layer report also lists, net by net, the wire that leaves M6 and M7 to rea
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It is registered next to its pin, so it may arrive up to
+``rst_n`` is synchronous and active low. It drives the first reset stage next to its pin and the
+register of ``setup_ready`` in the input stage, and both paths are timed with it arriving up to
 600 ps after the clock edge. What each port does around a reset is in the interface note.
 
 Port budgets

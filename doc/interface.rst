@@ -373,10 +373,12 @@ Reset
 ``rst_n`` is sampled at each edge. Let edge r be the first at which ``rst_n`` is 0, and edge h the
 first after it at which ``rst_n`` is 1.
 
-- ``setup_ready`` and every ``dieN_valid`` are 0 in every cycle from edge r + 1 to edge h + 1, so no
-  transfer takes place at edges r + 2 to h + 1. A transfer can still take place at edge r + 1. A
-  packet accepted at edge r or r + 1 is lost, and so are records still queued then, so a reset can end
-  a die's stream between any two records.
+- ``setup_ready`` is 0 after every edge from edge r to edge h, and 1 after edge h + 1 unless that
+  edge starts the next reset, so the setup port takes no packet at edges r + 1 to h + 1. A packet
+  accepted at edge r is lost.
+- Every ``dieN_valid`` is 0 in every cycle from edge r + 1 to edge h + 1, so no die takes a record at
+  edges r + 2 to h + 1. A die can still take a record at edge r + 1. Records still queued then are
+  lost, so a reset can end a die's stream between any two records.
 - From edge h + 1 the router is idle with the reset configuration (4096 x 4096 pixels, 16-pixel tiles,
   all dies enabled), and ``setup_ready`` is 1 after it. A packet offered in the cycle after edge h + 1
   is accepted at edge h + 2.

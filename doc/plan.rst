@@ -175,9 +175,12 @@ Clocks, reset and test
   the same pin at 100 MHz (``scan_clk``), so the tree has one root and no multiplexer.
 - There is no asynchronous input and no crossing.
 - ``rst_n`` passes two register stages in ``tr_reset``. The second stage is the internal reset,
-  which clears only control state. ``setup_ready`` and every ``dieN_valid`` are cleared from the
-  first stage, and their flip-flops are on the ungated clock, so a closed clock gate cannot keep a
-  port valid into reset.
+  which clears only control state. Every ``dieN_valid`` is cleared from the first stage.
+  ``setup_ready`` is cleared by ``rst_n`` itself at the first edge at which it is sampled 0, so that
+  the setup port takes nothing at the next edge, and from the first stage after that until the
+  reset ends (interface note, Reset). Its register is the only one besides the first stage that
+  ``rst_n`` reaches, with the 400 ps that the pin's budget leaves of the cycle. These flip-flops are
+  on the ungated clock, so a closed clock gate cannot keep a port valid into reset.
 - Register groups that load on a valid or an advance sit behind ``tr_clock_gate`` (the kit's ICG).
   Each gate's enable is ORed with the internal reset, so reset state loads in every group, and its
   test enable is ``scan_en``.
@@ -456,15 +459,15 @@ for the die split logic.
 Fence change
 ------------
 
-Release 1.3 adds the fence of the interface note (Packets, Fence) to the 1.2 layout in metal alone,
-with the spare cells of release 1.2. The base layers, pins, pin order, outline and clock tree stay as
-1.2 has them, and ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/`` too, so that ``make`` still
-rebuilds the 1.2 database. The RTL and bench changes are the patches in ``eco/``.
+Release 1.3 added the fence of the interface note (Packets, Fence). Its RTL and bench changes are
+the patches ``eco/fence_rtl.patch`` and ``eco/fence_bench.patch``, so that ``rtl/``, ``tb/``,
+``tests/cases/`` and ``model/`` stay as release 1.2 has them and ``make`` still rebuilds the 1.2
+database.
 
 Function. A fence waits in the input buffer while the router holds anything of an earlier packet. The
 range stage does not take it meanwhile, so ``in_valid`` stays 1, and the admission term
-``~in_valid`` keeps ``setup_ready`` at 0. No register is added, and ``setup_ready``'s D input and
-output path are not touched. The drained term is the AND of:
+``~in_valid`` keeps ``setup_ready`` at 0. The fence adds no register and leaves ``setup_ready``'s
+register and output path alone. The drained term is the AND of:
 
 - the range stage's valid inverted, and the pipeline's empty term (ES1, ES2, the walker phase, W1,
   W2 and the die split's send flags), as the configuration load already uses it;
@@ -477,175 +480,36 @@ Every term is a register output or a net of the state after the same edge, with 
 so the fence is taken at the edge after the drain edge and ``setup_ready`` rises after edge d + 2. It
 cannot release early, because no term lags the state it stands for.
 
-In the 1.2 netlist the next state of ``in_valid`` is an AO32, ~reset & in_valid & blocked | ~reset &
-accept, where blocked is 1 while the range stage cannot take the buffer. The change moves the AO32's
-input A2 from blocked to NAND2(in_take, hold_n), where in_take is the existing NOR2 of the inverted
-``in_valid`` and blocked, and hold_n is 0 for a fence while the router holds something. With
-``in_valid`` on A3 this gives blocked | hold. For a fence the range stage loads nothing whether it
-takes the buffer or not, so no other register's next state changes. The send flags of dies 0 and 1
-need no tap of their own, since they set the write enables of those dies; those of dies 2 and 3 come
-with the walker term.
+Release 1.3 made the change in metal alone on the 1.2 layout, with 39 of its spare gates and wires
+on M2 to M4, and kept the 1.2 base layers, pins, pin order, outline and clock tree. Its scripts are
+kept in ``eco/fence_layout/`` and run at commit 7d32ed9, and the taps, gates, layers and timing of
+that change are in its run record (``runs/fence-1.rst``). From release 1.6 the function is laid out
+anew (Release 1.6).
 
-Taps. Each drain term is taken from the copy of its signal, through the repeaters that repair added,
-nearest its logic driver whose wires lie on the change's layers, since a tapped net is routed again.
-flow/fence_patch.tcl finds them by query from the register pins and the macros' enable pins.
+Release 1.6
+-----------
 
-.. list-table::
-   :header-rows: 1
+Release 1.6 mends the reset of the setup port (design review, R1): ``rst_n`` clears
+``setup_ready``'s register at the first edge at which it is sampled 0, so that the port takes no
+packet at the edge after it (Clocks, reset and test). The RTL change is the patch
+``eco/reset_rtl.patch`` on top of the fence, and ``eco/reset_bench.patch`` adds the bench's check
+that ``setup_ready`` is 0 in the cycle after that edge. The 1.1 GHz grade and the derivative take
+their sources from the same patched copy, so all three layouts carry the mend.
 
-   * - Term
-     - Net tapped
-     - Branch (um)
-     - Transition (ps)
-   * - write enable, dies 0 to 3
-     - ``queue[0].die_queue._0349_``, ``queue[1].die_queue._0348_``, ``queue[2].die_queue._0353_``,
-       ``queue[3].die_queue._0348_``
-     - 3.2, 2.4, 12.6, 9.2
-     - 52, 47, 74, 53
-   * - read issue, dies 0 to 3
-     - ``_3589_``, ``_3468_``, ``_3620_``, ``_3034_``
-     - 11.2, 6.8, 20.5, 6.5
-     - 68, 27, 53, 46
-   * - read in flight, dies 0 to 3
-     - ``_2979_``, ``_2975_``, ``_3590_`` (the complement, after an inverter), ``_2961_``
-     - 2.3, 8.8, 17.5, 7.7
-     - 30, 66, 65, 62
-   * - head valid, dies 0 to 3
-     - ``_2978_``, ``_2974_``, ``_2982_``, ``_2960_``
-     - 3.2, 5.9, 17.3, 5.5
-     - 62, 36, 45, 37
-   * - walker and pipeline empty
-     - ``_3909_``, the AND of the inverted valids of ES1, ES2, W1 and W2, the walker phase and the
-       send flags of dies 2 and 3
-     - 15.3
-     - 70
-   * - range stage
-     - ``_2972_`` (``tr_valid`` inverted)
-     - 11.6
-     - 62
-   * - kind
-     - ``range_stage._0134_`` (``in_kind[1]``), ``_2787_`` (``in_kind[0]`` inverted)
-     - 9.0, 1.8
-     - 52, 33
-   * - take
-     - ``range_stage._0133_`` (in_take)
-     - 10.5
-     - 77
+Each of the three is laid out anew from its RTL, with its own settings, outline and pins:
 
-Branches are Manhattan distances from the net's driver to the spare pin; transitions are the worst at
-SS on the extracted wires of the 1.3 layout. The one net cut is ``_3796_`` (blocked), which leaves
-the AO32's A2.
+- the 1.0 GHz layout in ``build/g1000``, with the settings of release 1.2 on its outline and pins,
+  and a slew margin of 5% in the ECO's repair (``flow/config_1000.mk``): sign-off's extraction read
+  the first such layout's worst slews up to 4.6% above the ECO's;
+- the 1.1 GHz grade and the derivative in ``build/g1100`` and ``build/deep``, with their settings
+  unchanged.
 
-Spares. The gates take 39 spares in 20 groups. Write enables and read issues arrive late, 520 to
-640 ps after the clock at SS, after the writers' and read sides' logic, so they meet first, by die,
-and reach the input stage through three gates and three buffers. Reads in flight and head entries
-are register outputs with time to spare and take the long way, along the south edge. Each group
-sends one signal on through its one buffer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Spares used
-     - Function
-   * - ``spare_x107_y80``, ``spare_x077_y66``
-     - buf
-     - read issue of dies 0 and 1 on to the write enables
-   * - ``spare_x105_y51``
-     - nor2, buf
-     - die 0 idle (write enable, read issue)
-   * - ``spare_x075_y25``
-     - nor2, buf
-     - die 2 idle
-   * - ``spare_x107_y25``
-     - nor2, ao22 (as AND2), buf
-     - die 3 idle, with its read in flight
-   * - ``spare_x091_y38``
-     - buf
-     - die 3 on to the centre
-   * - ``spare_x075_y51``
-     - nor2, nand2, aoi21 (as NAND2), ao22 (as OR2), buf
-     - die 1 idle, and the late busy term of all dies
-   * - ``spare_x047_y51``
-     - buf
-     - late busy term on to the input stage
-   * - ``spare_x137_y58``, ``spare_x135_y80``, ``spare_x111_y66``
-     - buf; nand2, buf; nand2, nor2, buf
-     - head entries and reads in flight of dies 0 and 1
-   * - ``spare_x137_y28``, ``spare_x135_y21``, ``spare_x119_y38``
-     - nand2, nor2; buf; buf
-     - head entries of dies 2 and 3, read in flight of die 2
-   * - ``spare_x111_y06``, ``spare_x077_y06``, ``spare_x055_y06``
-     - nand2, buf; buf; buf
-     - early busy term along the south edge
-   * - ``spare_x045_y25``
-     - inv, nor2, buf
-     - with the walker term
-   * - ``spare_x005_y36``
-     - nand2, inv, buf
-     - fence decode, kind[1] and kind[0] inverted
-   * - ``spare_x031_y36``
-     - nand2, oai21, aoi21 (as NAND2)
-     - busy with the range stage, hold_n = OAI21(late, other, fence), and the new A2
-
-Spares used as other gates keep their unused inputs on the group's tie net (an AOI21 with B low is a
-NAND2, an AO22 with B1 and B2 low an AND2). The used spares lose their dont_touch mark and are listed
-as ``used`` in the keep list beside the DEF.
-
-Layers. The change alters M1, V1, M2, V2, M3, V3 and M4, seven masks, and no other layer. M2 and M3
-carry the short wires, and V1 lands them on the cells' M1 pins; a V1 via there changes M1 by its
-enclosure. M4 carries the horizontal runs of 25 to 50 um, and it changes in any case: five of the
-taps (read issue of dies 0 and 2, read in flight of die 1, head valid of die 0 and ``in_kind[0]``)
-have no copy within reach that is not routed partly on M4, and a tapped net is routed again. M5 to M9
-and V4 to V8 do not change. The long run of the plan on M5 to M7 was not needed: wire delay is small
-against the gates' at these lengths, and a buffer hop is set by its load, which M5 to M7 barely
-lower (0.15 to 0.18 fF/um).
-
-Reach. An x1 spare drives 16 um (``SPARE_REACH``) and a BUFx2 40 um, planned as in the spare cells
-section above; every new net driven by an x1 gate is under 10 um, and the buffer hops are 17 to 52
-um with transitions of 40 to 71 ps. The table places the hops at most 40 um apart, centre to
-centre, and three came out longer as routed (43.7, 47.8 and 51.7 um, at 56, 68 and 52 ps). A tap is
-allowed 22 um: its net is driven by a cell of x1 or more that already drives it, and the branch adds
-at most about 4 fF. The session prints every branch and stops on one over its reach, and the timer
-checks every transition on the extracted wires.
-
-Timing. The worst path of the drain term, from die 0's write enable, meets setup at SS by 70 ps on
-the flow's extraction. The layout's worst setup and hold stay those of 1.2 (+22.0 ps setup at SS and
-+7.2 ps hold at FF on the flow's extraction, +26.2 and +5.4 ps in sign-off). The paths through each
-tapped net, at SS, before and after:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Setup before (ps)
-     - Setup after (ps)
-   * - ``_3796_`` (blocked, cut from the AO32)
-     - 253.5
-     - 235.7
-   * - ``range_stage._0133_`` (in_take)
-     - 253.5
-     - 235.7
-   * - ``queue[0].die_queue._0349_``, ``queue[1].die_queue._0348_``, ``queue[2].die_queue._0353_``,
-       ``queue[3].die_queue._0348_``
-     - 74.1, 152.4, 94.1, 138.3
-     - 52.6, 134.8, 62.2, 111.0
-   * - ``_3589_``, ``_3468_``, ``_3620_``, ``_3034_``
-     - 158.0, 105.7, 104.2, 140.9
-     - 70.3, 97.3, 84.1, 90.1
-   * - ``_2979_``, ``_2975_``, ``_3590_``, ``_2961_``
-     - 158.0, 148.9, 148.9, 212.4
-     - 70.3, 117.8, 94.3, 135.6
-   * - ``_2978_``, ``_2974_``, ``_2982_``, ``_2960_``
-     - 238.9, 252.4, 259.7, 277.9
-     - 133.5, 125.3, 247.9, 269.5
-   * - ``_3909_``, ``_2972_``, ``range_stage._0134_``, ``_2787_``
-     - 224.6, 307.1, 427.7, 469.5
-     - 187.4, 269.5, 403.3, 464.5
-
-An after figure is the worst path through the net, which for most tapped nets is now the drain path
-itself. ``setup_ready``'s D input keeps its slack. The full lists are the session's reports
-(``fence_before.rpt`` and ``fence_after.rpt`` beside the 1.3 layout).
+A metal-only change on the three delivered layouts was not chosen. ``rst_n``'s pin is on the south
+edge, and ``setup_ready``'s register stood near the west pins in the 1.2 layout, so the new net would
+have crossed about half the die on spare buffers in the 400 ps that the pin's budget leaves, on each
+layout with a frozen table of its own. A new layout times that path with the rest, places the
+register for it, and leaves every spare cell free for a later change. The base layers of the 1.0 GHz
+layout are therefore no longer those of release 1.2; its outline, pins and pin order are.
 
 The 1.1 GHz grade
 -----------------

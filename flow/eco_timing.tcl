@@ -44,8 +44,18 @@ proc report_corners {title} {
 # SLEW VIOLATIONS
 # Pins over the slew limit at any corner, with the case analysis on scan_en
 # lifted as for the report. Every line that the timer marks as violated must
-# name a pin.
+# name a pin. ECO_ROUTED_SLEW_MARGIN (percent), where a layout sets it, lowers
+# the data limit of the grade by that much for this query alone, so that a pin
+# that sign-off's extraction may read over the limit counts too.
 proc slew_violators {} {
+  set margin 0
+  if {[info exists ::env(ECO_ROUTED_SLEW_MARGIN)]} {
+    if {![info exists ::grade_data_ps]} {
+      error "ECO: a routed slew margin is set, but the constraints gave no data transition limit"
+    }
+    set margin $::env(ECO_ROUTED_SLEW_MARGIN)
+    set_max_transition [expr {$::grade_data_ps * (1.0 - $margin / 100.0)}] [current_design]
+  }
   set pins {}
   unset_case_analysis [get_ports scan_en]
   foreach corner $::env(CORNERS) {
@@ -64,5 +74,8 @@ proc slew_violators {} {
     }
   }
   set_case_analysis 0 [get_ports scan_en]
+  if {$margin > 0} {
+    set_max_transition $::grade_data_ps [current_design]
+  }
   return [lsort -unique $pins]
 }

@@ -225,6 +225,12 @@ The bad inputs were made in scratch folders and are not kept.
        RTL ``8 macro name faults, the first: macro name ...queue[0].die_queue.low_half.macro is
        not a bank macro of a die queue``, and the bad plusarg ``+macro_clocks=of, expected on or
        off``, ``BENCH FAIL`` on each
+   * - ``setup_ready`` after the reset edge (bench, release 1.6)
+     - the release 1.3 RTL, which clears the register from the first reset stage, with the bench
+       of release 1.6; the ten runs of the 1.3 bench
+     - ``test=reset cycle 26: setup_ready is not 0 in the cycle after the reset edge`` and
+       ``test=fence cycle 20390: ...``, ``BENCH FAIL``; the other eight runs pass, and all ten pass
+       on the RTL of release 1.6
    * - bench and four-state guards on an empty RTL folder
      - ``BENCH_RTL_DIR`` and ``XCHECK_RTL_DIR`` pointed at an empty folder
      - before the fix the guards passed and the simulator failed in elaboration; from 547767e:

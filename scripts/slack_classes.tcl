@@ -95,6 +95,7 @@ foreach {group direction pattern} {
     setup_ready out setup_ready
     dieN_ready in {die*_ready}
     dieN_valid/data out {die*_valid die*_data[*]}
+    rst_n in rst_n
 } {
     set ports [get_ports $pattern]
     if {$direction eq "in"} {
@@ -106,6 +107,7 @@ foreach {group direction pattern} {
         puts "FAIL slack classes: no path $direction $group"
         exit 1
     }
-    puts [format "%-22s %10.1f" "$group ($direction)" [expr {[$path slack] * 1e12}]]
+    puts [format "%-22s %10.1f  %s" "$group ($direction)" [expr {[$path slack] * 1e12}] \
+        [get_full_name [$path pin]]]
 }
 puts "PASS slack classes"

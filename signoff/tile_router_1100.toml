@@ -2,8 +2,8 @@ include = "signoff/tile_router_1100.limits.toml"
 name = "tile_router_1100"
 design = "build/g1100/src/design.json"
 
-# RELEASE 1.4
-# The 1.1 GHz grade: the release 1.3 function laid out a second time at 909 ps
+# RELEASE 1.6, THE 1.1 GHZ GRADE
+# The 1.1 GHz grade: the function of the 1.0 GHz layout laid out a second time at 909 ps
 # on the same outline and pins (doc/plan.rst, The 1.1 GHz grade). make
 # signoff-1100 builds it from this commit and runs this file.
 [files]
@@ -47,7 +47,7 @@ reason = "scan flip-flops and chains are inserted after the floorplan and stitch
 [power]
 workload = "test=workload"
 
-# RELEASE 1.4 TARGETS
+# TARGETS OF THE GRADE
 # Setup keeps 10 ps at SS and hold 5 ps at FF in both modes. Standard-cell
 # power keeps the 1.0 GHz grade's 4.98 pJ a cycle: 5.48 mW at 909 ps, on the
 # workload run at the grade's clock.
@@ -107,48 +107,48 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 
-# HAND-OFF VIEWS OF RELEASE 1.4
-# The small views are committed under handoff/1.4 (make handoff-1100-update)
+# HAND-OFF VIEWS OF THE GRADE
+# The small views are committed under handoff/1.6/1100 (make handoff-1100-update)
 # and must equal those that make handoff-1100-views writes from the grade's
 # layout. The manifest holds the checksums of the GDS, netlist and SPEF. The
-# pin report must also equal release 1.3's below its first line, which make
+# pin report must also equal release 1.2's below its first line, which make
 # pins-1100 holds.
 [[rebuilt]]
-committed = "handoff/1.4/tile_router.lef"
+committed = "handoff/1.6/1100/tile_router.lef"
 built = "build/g1100/handoff/tile_router.lef"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_pins.rpt"
+committed = "handoff/1.6/1100/tile_router_pins.rpt"
 built = "build/g1100/handoff/tile_router_pins.rpt"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_func.sdc"
+committed = "handoff/1.6/1100/tile_router_func.sdc"
 built = "build/g1100/handoff/tile_router_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_shift.sdc"
+committed = "handoff/1.6/1100/tile_router_shift.sdc"
 built = "build/g1100/handoff/tile_router_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_slow.lib"
+committed = "handoff/1.6/1100/tile_router_slow.lib"
 built = "build/g1100/handoff/tile_router_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_fast.lib"
+committed = "handoff/1.6/1100/tile_router_fast.lib"
 built = "build/g1100/handoff/tile_router_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_shift_slow.lib"
+committed = "handoff/1.6/1100/tile_router_shift_slow.lib"
 built = "build/g1100/handoff/tile_router_shift_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_shift_fast.lib"
+committed = "handoff/1.6/1100/tile_router_shift_fast.lib"
 built = "build/g1100/handoff/tile_router_shift_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_clock_layers.rpt"
+committed = "handoff/1.6/1100/tile_router_clock_layers.rpt"
 built = "build/g1100/handoff/tile_router_clock_layers.rpt"
 
 [[rebuilt]]
-committed = "handoff/1.4/tile_router_manifest.txt"
+committed = "handoff/1.6/1100/tile_router_manifest.txt"
 built = "build/g1100/handoff/tile_router_manifest.txt"

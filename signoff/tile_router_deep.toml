@@ -2,7 +2,7 @@ include = "signoff/tile_router_deep.limits.toml"
 name = "tile_router_deep"
 design = "build/deep/src/design.json"
 
-# RELEASE 1.5
+# RELEASE 1.6, THE DERIVATIVE
 # The derivative with 256-entry die queues in sixteen macros, on an outline and
 # pins of its own at 1.0 GHz (doc/plan.rst, The 256-entry derivative). make
 # signoff-deep builds it from this commit and runs this file.
@@ -49,9 +49,9 @@ reason = "scan flip-flops and chains are inserted after the floorplan and stitch
 [power]
 workload = "test=workload"
 
-# RELEASE 1.5 TARGETS
+# TARGETS OF THE DERIVATIVE
 # Setup keeps 10 ps at SS and hold 5 ps at FF in both modes. Standard-cell
-# power is release 1.3's 4.92 mW with the terms that the larger die, the
+# power is the 128-entry function's 4.92 mW with the terms that the larger die, the
 # second bank's write data pins and the read selects add (doc/plan.rst,
 # The 256-entry derivative, Power).
 [[goal]]
@@ -109,47 +109,47 @@ modes = ["shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
-# HAND-OFF VIEWS OF RELEASE 1.5
-# The small views are committed under handoff/1.5 (make handoff-deep-update)
+# HAND-OFF VIEWS OF THE DERIVATIVE
+# The small views are committed under handoff/1.6/deep (make handoff-deep-update)
 # and must equal those that make handoff-deep-views writes from the
 # derivative's layout. The manifest holds the checksums of the GDS, netlist and
 # SPEF.
 [[rebuilt]]
-committed = "handoff/1.5/tile_router.lef"
+committed = "handoff/1.6/deep/tile_router.lef"
 built = "build/deep/handoff/tile_router.lef"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_pins.rpt"
+committed = "handoff/1.6/deep/tile_router_pins.rpt"
 built = "build/deep/handoff/tile_router_pins.rpt"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_func.sdc"
+committed = "handoff/1.6/deep/tile_router_func.sdc"
 built = "build/deep/handoff/tile_router_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_shift.sdc"
+committed = "handoff/1.6/deep/tile_router_shift.sdc"
 built = "build/deep/handoff/tile_router_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_slow.lib"
+committed = "handoff/1.6/deep/tile_router_slow.lib"
 built = "build/deep/handoff/tile_router_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_fast.lib"
+committed = "handoff/1.6/deep/tile_router_fast.lib"
 built = "build/deep/handoff/tile_router_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_shift_slow.lib"
+committed = "handoff/1.6/deep/tile_router_shift_slow.lib"
 built = "build/deep/handoff/tile_router_shift_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_shift_fast.lib"
+committed = "handoff/1.6/deep/tile_router_shift_fast.lib"
 built = "build/deep/handoff/tile_router_shift_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_clock_layers.rpt"
+committed = "handoff/1.6/deep/tile_router_clock_layers.rpt"
 built = "build/deep/handoff/tile_router_clock_layers.rpt"
 
 [[rebuilt]]
-committed = "handoff/1.5/tile_router_manifest.txt"
+committed = "handoff/1.6/deep/tile_router_manifest.txt"
 built = "build/deep/handoff/tile_router_manifest.txt"
