@@ -409,7 +409,7 @@ slack-classes-deep:
 # MACRO POWER
 # The derivative's macro and standard-cell power on the workload beside the 1.0 GHz layout's, which
 # its sign-off run read (runs/reset-1.rst).
-MACRO_POWER_1000 := 1.0_GHz_layout 68.22 4.918
+MACRO_POWER_1000 := 1.0_GHz_layout 68.22 4.845
 
 macro-power:
 	python3 scripts/macro_power.py $(DEEP_SIGNOFF_RUN)/report.json --macros 16 \

@@ -338,8 +338,8 @@ RTL, and were fixed in the derivative's bench for release 1.5.1.
      - serious
      - The run offers one-window four-die primitives back to back, and the 64-cycle stop rule is
        stated for primitives of fewer than 64 windows.
-     - the stall run on the derivative (255) in its sign-off, and on the release 1.3 RTL (126,
-       ``make stall-1.3``)
+     - the stall run on the derivative (255) in its sign-off, and on the 128-entry RTL (126,
+       ``make stall-128``)
    * - D5
      - The locked ``full_queue`` case fills a stalled die's queue to about 112 records and checks
        that the west port and the walk stop. On the derivative the queue never fills: two stop
@@ -373,7 +373,7 @@ RTL, and were fixed in the derivative's bench for release 1.5.1.
        hold the walk with the count above the walk limit and within the depth, and the port, the
        walk and every held record must come back after the release within set bounds.
      - the named checks of ``full_queue_deep`` (stop at 252, walk hold at 254 on the
-       derivative); ``make full-queue-deep-1.3`` fails first by the stop check at 123
+       derivative); ``make full-queue-deep-128`` fails first by the stop check at 123
 
 Review of the reset of the setup port (release 1.6)
 ---------------------------------------------------

@@ -1,20 +1,17 @@
 Tile router integration notes
 =============================
 
-The router is handed to chip integration as a hard block. ``make handoff`` writes its views from the
-signed-off layout after the ECO stage into ``build/handoff``, and the small views are committed
-under ``handoff/``. Every figure below names the run that gave it. The figures are those of the
-release 1.2 layout, which adds spare cells to that of release 1.1: signoff-7 is the sign-off run
-that made it (run record *Sign-off run 7*), and model-5 the timing model check of both modes on it
-(run record *Timing model check*). The release run of 1.2 (commit daa1515) rebuilt that layout file
-for file (run record *Release 1.2*). Releases 1.0 (commit 44afeca) and 1.1 (commit 49b0443) had the
-same outline, pins and grid; their figures are in the run records *Release 1.0* and *Release 1.1*.
-The abstract and the pin map of 1.2 are those of 1.1 byte for byte. Release 1.3 (commit 7d32ed9,
-run record *Release 1.3*) adds the fence in metal on the 1.2 layout; its views and figures are in the
-section Release 1.3 below. Release 1.4 is the 1.1 GHz grade, a layout of its own with the 1.3
-function; its views and figures are in the section Release 1.4 below. Release 1.5 is the derivative
-with 256-entry die queues, a block of its own outline and pins; its views and figures are in the
-section Release 1.5 below.
+The router is handed to chip integration as a hard block, in three layouts of release 1.6: the
+1.0 GHz layout, the 1.1 GHz grade and the 256-entry derivative. Each ``make handoff-*`` target writes
+a layout's views from its signed-off ECO layout, and the small views are committed under
+``handoff/1.6/1000``, ``handoff/1.6/1100`` and ``handoff/1.6/deep``. Every figure below names the
+run that gave it. The sections up to Spare cells give the 1.0 GHz layout, ``make handoff-1000`` into
+``build/g1000/handoff``, with the figures of its sign-off reset-1000 and the model check of its
+views (run record *Reset of the setup port: three layouts anew*). The sections The 1.1 GHz grade
+and The 256-entry derivative give the other two. Release 1.6 changes the reset behaviour of
+``setup_ready`` and nothing else at the ports (section Release 1.6). Earlier releases are named by
+commit in the README; release 1.2's views stay in ``handoff/`` and are still built by ``make
+handoff``, and those of releases 1.3 to 1.5 are in their commits.
 
 Hand-off files
 --------------
@@ -22,7 +19,7 @@ Hand-off files
 .. list-table::
    :header-rows: 1
 
-   * - File (``build/handoff/``)
+   * - File (``build/g1000/handoff/``)
      - Committed
      - Content
    * - ``tile_router.gds``
@@ -64,8 +61,8 @@ Hand-off files
 The manifest is in the format of ``sha256sum``, so ``grep -v '^#' tile_router_manifest.txt |
 sha256sum -c`` in the hand-off folder checks every file, the large ones too. The commit and the
 sign-off run change with every build, so they are kept out of the manifest and the committed copy
-stays valid. ``make handoff`` stops unless the build holds a sign-off run of this layout that ended
-in SIGNOFF PASS.
+stays valid. Each ``make handoff-*`` target stops unless the build holds a sign-off run of its
+layout that ended in SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -116,8 +113,9 @@ chip routes no signal across it.
 
 On the west and east edges the pins of each group run south to north in the order given, and die 0
 is northmost. On the south edge ``clk`` is at x 71.244 um, between ``rst_n`` and ``scan_en``, and
-the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost (signoff-7, from
-the abstract and the pin map, which are those of releases 1.0 and 1.1).
+the pairs ``scan_in[i]``, ``scan_out[i]`` run west to east with chain 0 westmost. The pin map of each
+of the three layouts is checked against release 1.2's below its first line, and the 1.0 and 1.1 GHz
+layouts have release 1.2's outline, pins and order (``make pins-1000``, ``make pins-1100``).
 
 Supplies
 --------
@@ -125,7 +123,7 @@ Supplies
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of vertical M9 straps 0.408 um
 wide that span the core, 25 for ``VDD`` and 26 for ``VSS``. Straps of one net are 5.4 um apart and
 the two nets alternate, 2.7 um apart. The chip's grid must reach every strap of both nets, because
-the block's grid was judged for static drop with all of them fed (signoff-7, 1.02% drop on VDD).
+the block's grid was judged for static drop with all of them fed (reset-1000, 1.02% drop).
 The drops of the block's grid and of the chip's add, so the chip's grid must keep its share within
 the remaining part of the 2.5% limit.
 
@@ -143,15 +141,15 @@ block.
      - Value
      - Run
    * - insertion delay, ``clk`` to the latest sink
-     - 229.8 ps
-     - signoff-7, ``make clock-tree``
+     - 226.0 ps
+     - reset-1000, ``make clock-tree``
    * - skew over every register and macro clock pin (4,965 sinks, the 45 spare flip-flops among
        them, no CRPR)
-     - 65.9 ps
-     - signoff-7, ``make clock-tree``
+     - 70.9 ps
+     - reset-1000, ``make clock-tree``
    * - clock nets above the leaf level, all on M6 and M7 but for pin access
-     - 113
-     - signoff-7, clock-layer report
+     - 95
+     - reset-1000, clock-layer report
 
 The timing models carry the insertion delay in their arcs, counted from the ``clk`` pin. The
 clock-layer report also lists, net by net, the wire that leaves M6 and M7 to reach the pins.
@@ -167,10 +165,10 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers. The hand-off constraints express
-this as a reference pin, the clock pin of ``queue[3].die_queue.second_record[27]$_DFF_P_``, whose
-clock arrives at 196.0 ps late and 159.3 ps early at SS, and 116.3 and 95.8 ps at FF (model-5). In
-release 1.0 it was ``walker.w1_sums[294]$_DFF_P_`` and in 1.1 ``queue[2].die_queue.third_record[96]$_DFF_P_``;
-the constraints choose the register nearest to the mean arrival, so the pin moves with the tree.
+this as a reference pin, the clock pin of ``queue[3].die_queue.second_record[49]$_DFF_P_`` in the
+1.0 GHz layout. The mean clock arrival at the registers is 187.7 ps at SS and 109.4 ps at FF
+(reset-1000). The constraints choose the register nearest to the mean arrival, so the pin moves
+with the tree from layout to layout.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +197,11 @@ the constraints choose the register nearest to the mean arrival, so the pin move
 
 Minimum delays are 0, and every port is registered inside the block. The constraints assume a
 ``BUFx4`` driving each input and 5 fF on each output. At these budgets the block alone has its worst
-port setup slack at ``die3_ready`` (+37.6 ps at SS) and its worst port hold slack at
-``setup_data[234]`` (+4.0 ps at FF), from the flat analysis of model-5. The hold figure is below the
-+10.0 ps of release 1.0 (1.1: +3.5 ps). Sign-off's worst hold at FF, +5.4 ps, is taken under its own port budgets,
-not under the hand-off constraints, so the two figures do not compare directly. A top whose
-``setup_data`` arrives close to the 0 ps minimum at FF should time those inputs flat.
+port setup slack at ``die1_ready`` (+36.0 ps at SS) and its worst port hold slack at ``scan_in[7]``
+(+7.0 ps at FF; of the functional ports ``die0_ready``, +7.4 ps), from the flat side of the model
+check of reset-1000. Sign-off's worst hold at FF, +5.8 ps, is taken under its own port budgets,
+not under the hand-off constraints, so the two figures do not compare directly. A top whose inputs
+arrive close to the 0 ps minimum at FF should time them flat.
 
 Timing models
 -------------
@@ -255,7 +253,7 @@ the models must allow for these points:
   the clock pin's pulse width and early clock tree delay, by less than 1.2 ps.
 
 Against flat timing of the routed block under the same constraints, every port of every model agrees
-within 0.67 ps (model-5):
+within 0.61 ps (model check of reset-1000):
 
 .. list-table::
    :header-rows: 1
@@ -266,20 +264,20 @@ within 0.67 ps (model-5):
      - Worst hold difference
    * - functional, SS
      - 1,482
-     - -0.67 ps (``die1_data[69]``)
-     - -0.19 ps (``die2_valid``)
+     - -0.61 ps (``die2_data[20]``)
+     - -0.21 ps (``die2_data[57]``)
    * - functional, FF
      - 1,482
-     - -0.36 ps (``die1_data[61]``)
-     - -0.17 ps (``die1_data[28]``)
+     - -0.34 ps (``die2_data[8]``)
+     - -0.18 ps (``die2_data[106]``)
    * - shift, SS
      - 1,514
-     - -0.67 ps (``die1_data[69]``)
-     - -0.32 ps (``scan_out[2]``)
+     - -0.61 ps (``die2_data[20]``)
+     - -0.34 ps (``scan_out[8]``)
    * - shift, FF
      - 1,514
-     - -0.36 ps (``die1_data[61]``)
-     - -0.17 ps (``die1_data[28]``)
+     - -0.34 ps (``die2_data[8]``)
+     - -0.18 ps (``die2_data[106]``)
 
 A difference is the model's slack minus the flat slack. The shift models have 32 checks more than
 the functional ones, the setup and hold checks of the 16 ``scan_out`` bits.
@@ -298,10 +296,10 @@ Scan
 
 There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. They are stitched after the
 clock tree, leaf by leaf, with the leaves taken west to east, so that each link joins flip-flops on
-the same or a nearby leaf. Chains 3, 6, 9, 12 and 15 have 310 flip-flops and the others 309, 4,949
-in all with the 45 spare flip-flops (signoff-7, ``make scan-shift``, which shifted every chain at
-10 ns without a mismatch). Every
-SDFH flip-flop inverts, so the chains of 309, of odd length, invert their streams. ``scan_en`` is also the test enable of the clock
+the same or a nearby leaf. Five chains have 310 flip-flops and the others 309, 4,949 in all with
+the 45 spare flip-flops (reset-1000, ``make scan-shift``, which shifted every chain at 10 ns without
+a mismatch). Every SDFH flip-flop inverts, so the chains of 309, of odd length, invert their
+streams. ``scan_en`` is also the test enable of the clock
 gates. Each ``scan_out`` bit is ANDed with ``scan_en``, so it is 0 in functional mode. Capture at
 speed is not part of this block's sign-off.
 
@@ -309,7 +307,7 @@ In shift the chip times the chains with the shift models and the shift constrain
 10 ns on ``clk`` and ``scan_en`` held at 1. The budgets of ``scan_in`` and ``scan_out`` are 4 ns
 each, counted from the same reference pin as in functional mode, and the functional ports keep
 their functional budgets against ``scan_clk``. At these budgets the block alone has the following
-worst port slacks in shift, from the flat analysis of model-5:
+worst port slacks in shift, from the flat side of the model check of reset-1000:
 
 .. list-table::
    :header-rows: 1
@@ -319,24 +317,27 @@ worst port slacks in shift, from the flat analysis of model-5:
      - Hold at SS
      - Hold at FF
    * - ``scan_in``
-     - +5,766.7 ps (``scan_in[13]``)
-     - +29.8 ps (``scan_in[7]``)
-     - +5.5 ps (``scan_in[7]``)
+     - +5,766.1 ps (``scan_in[5]``)
+     - +34.3 ps (``scan_in[12]``)
+     - +7.0 ps (``scan_in[7]``)
    * - ``scan_out``
-     - +5,712.2 ps (``scan_out[7]``)
-     - +134.3 ps (``scan_out[15]``)
-     - +59.6 ps (``scan_out[15]``)
+     - +5,719.1 ps (``scan_out[7]``)
+     - +127.2 ps (``scan_out[9]``)
+     - +56.1 ps (``scan_out[9]``)
    * - every port
-     - +5,712.2 ps (``scan_out[7]``)
-     - +27.0 ps (``die3_ready``)
-     - +4.0 ps (``setup_data[234]``)
+     - +5,719.1 ps (``scan_out[7]``)
+     - +19.1 ps (``die0_ready``)
+     - +7.0 ps (``scan_in[7]``)
 
 Spare cells
 -----------
 
-From release 1.2 the layout holds 45 groups of spare cells for changes of function made in the metal
-layers alone (plan note *Tile router plan*, section Spare cells). The next such change starts from the
-database that ``make`` rebuilds from the release commit, at the pinned thread counts.
+The 1.0 GHz layout holds 45 groups of spare cells for changes of function made in the metal layers
+alone (plan note *Tile router plan*, section Spare cells), all unused; the 1.1 GHz grade holds 45
+groups and the derivative 49. The next such change starts from the database that ``make
+signoff-1000`` (or the grade's or derivative's target) rebuilds from the release commit, at the
+pinned thread counts. The groups below are those of the 1.0 GHz layout, by the same names as in
+release 1.2.
 
 Kinds. Each group holds ``inv`` (two INVx1), ``nand2`` (NAND2x1), ``nor2`` (NOR2x1), ``aoi21``
 (AOI21x1), ``oai21`` (OAI21x1), ``xor2`` (XOR2x1), ``ao22`` (AO22x1, a multiplexer with an inverter
@@ -381,119 +382,101 @@ to QN, drives D, and, where the function needs another clock than that leaf's, m
 to a leaf in the same region. ``scan_en`` opens every clock gate in shift, so the chains shift
 through the spares as they are.
 
-Release 1.3: fence
-------------------
+Release 1.6
+-----------
 
-Release 1.3 adds the fence packet (interface note, Packets, Fence): a packet of kind 2 holds
-``setup_ready`` at 0 until every record of the packets sent before it has left the router, and
-``setup_ready`` is 1 again at most 4 cycles after that drain edge (2 in this layout). Primitive setup
-sends one before it reprograms a die's adapter, switches context or powers a die down. Nothing else
-changes at the ports, so a stream without fences keeps the latency and throughput of release 1.2.
+Release 1.6 mends the reset of the setup port (plan note, section Release 1.6). ``rst_n`` now clears
+``setup_ready``'s register at edge r, the first edge at which it is sampled 0, so ``setup_ready`` is
+0 after every edge from r to h and the setup port takes no packet at edges r + 1 to h + 1
+(interface note, Reset). Until release 1.5 an idle router could still take a packet at edge r + 1
+and lose it. Primitive setup needs no change to profit: a packet that it offers over a reset now
+stays on the port until ``setup_ready`` is 1 again after edge h + 1. Nothing else changes at the
+ports, and the fence of release 1.3 is kept.
 
-The change is made in metal on the release 1.2 layout (plan note, section Fence change), and signed
-off with ``signoff/tile_router_fence.toml``; ``make signoff-fence`` builds the 1.2 layout from the
-release commit, applies it and runs that configuration. Its hand-off goes to
-``build/handoff_fence`` (``make handoff-fence``) with the file names of the table above, and its
-small views are committed in ``handoff/1.3``; those of release 1.2 stay in ``handoff/``.
+- Layouts. Each of the three is laid out anew from the mended RTL; none is a metal change of its
+  predecessor. The 1.0 GHz layout keeps release 1.2's outline, pins, pin order and macro places,
+  and its base layers are new. Every spare cell is unused.
+- Reset timing. ``rst_n`` reaches the first reset stage and ``setup_ready``'s register in the input
+  stage, both within its 600 ps budget: the register's path has +172.1 ps at SS in the 1.0 GHz
+  layout, +94.8 ps in the 1.1 GHz grade and +114.2 ps in the derivative (slack report by class,
+  reset-1).
+- Fence. ``setup_ready`` is 1 again at most 2 cycles after a fence's drain edge (113 fences, bench
+  ``test=fence`` in reset-1000 on the RTL and both netlists); a fence still waiting at a reset is
+  lost with the other packets.
+- 1.0 GHz layout, against release 1.3: setup at SS +23.4 ps (+26.2), hold at FF +5.8 ps (+5.4),
+  standard-cell power on the workload 4.845 mW (clock 1.438, sequential 2.112, combinational
+  1.294; 1.3: 4.918), 68.22 mW for the eight queue macros at their typical view, standard-cell
+  area 4,317.9 um2 (4,340.7), static IR drop 1.02% (7.2 mV), leakage at SS and 100 C 61.9 uW for
+  the standard cells, clock insertion 226.0 ps and skew 70.9 ps over every register and macro
+  clock pin at SS (own check).
 
-- Masks. M1, V1, M2, V2, M3, V3 and M4 change; M1 only where new V1 vias land on cell pins. The base
-  layers, V4 to V8 and M5 to M9 are those of release 1.2, as the sign-off's frozen check holds, with
-  the pins, their order, the outline and the clock tree.
-- Cells. No cell is added, removed, moved or resized (frozen check of release-1.3). 39 spares in 20
-  groups take a function, listed in the plan note with their nets and named ``used`` in
-  ``8_fence.keep``; the other 411 spares and all 45 tie cells are held as in release 1.2.
-- Nets. 81 nets are routed again: 39 new nets (``fence_*``), the 21 nets that the drain term taps,
-  the one net (``_3796_``) that leaves the AO32 of ``in_valid``, and the tie nets of the 20 groups.
-  Wire length grows by 774 um to 178,402 um, and vias by 389 to 295,565.
-- Pins and abstract. The LEF, the pin report, the SDCs and the clock-layer report equal release
-  1.2's below their first line, which names the layout they were written from. The Liberty models
-  are written again from the 1.3 layout; their port timing agrees with the flat block within
-  0.67 ps in both modes at both corners (model check of release-1.3).
-- Timing. The drain path from die 0's write enable and read issue to ``in_valid`` meets setup at SS
-  by 70 ps on the flow's extraction, and ``setup_ready``'s paths are untouched. Sign-off gives the
-  layout +26.2 ps setup at SS and +5.4 ps hold at FF in both modes, as release 1.2. The paths through
-  every changed net are listed in the plan note, before and after.
+The 1.1 GHz grade
+-----------------
 
-Spare cells that remain. The 411 unused spares still give every cell a spare of each kind within
-16 um as placed, but counting only unused ones, some cells now have the nearest spare of a kind
-farther away: for ``buf`` 6,280 cells up to 47.9 um, for ``nor2`` 3,177 up to 29.2 um, ``nand2``
-2,002 up to 26.5 um, ``aoi21`` 1,688, ``ao22`` 1,338 and ``oai21`` 935 up to 25.9 um (plan check,
-``spare_reach_left``, on the 1.3 DEF). ``inv``, ``xor2`` and ``flop`` are in reach everywhere. A
-later change starts from the 1.3 database of the release commit.
-
-Release 1.4: the 1.1 GHz grade
--------------------------------
-
-Release 1.4 is a second layout of the release 1.3 function for a faster speed grade of the part:
-``clk`` at 1.1 GHz (0.909 ns), under the same long-life grade and in the same place of the chip
-floorplan (plan note, section The 1.1 GHz grade). The 1.0 GHz grade stays release 1.3. The two
-grades behave the same at the ports cycle for cycle, with the same latency and throughput in cycles,
-and the 1.1 GHz grade has the fence of release 1.3.
+The grade is a second layout of the function of the 1.0 GHz layout for a faster speed grade of the
+part: ``clk`` at 1.1 GHz (0.909 ns), under the same long-life grade and in the same place of the chip
+floorplan (plan note, section The 1.1 GHz grade). The two behave the same at the ports cycle for
+cycle, with the same latency and throughput in cycles.
 
 ``make signoff-1100`` builds the grade and signs it off with ``signoff/tile_router_1100.toml``, and
 ``make handoff-1100`` writes its hand-off to ``build/g1100/handoff`` with the file names of the
-table above. Its small views are committed in ``handoff/1.4``. The timing models are written at
-0.909 ns, one session for each corner and mode, and the SDC views carry the grade's clock.
+table above. Its small views are committed in ``handoff/1.6/1100``. The timing models are written at
+0.909 ns, one session for each corner and mode, and the SDC views carry the grade's clock. The
+figures are those of reset-1100 and its model check.
 
 - Outline, pins and abstract. The die, the pins and their order and the supply pins are those of
-  release 1.3: the grade's pin report equals 1.3's below its first line (``make pins-1100``), and
-  so does its LEF abstract. The layout is new, so the GDS, the netlist, the parasitics and the
-  clock-layer report are not those of 1.3.
+  the 1.0 GHz layout: the grade's pin report equals release 1.2's below its first line (``make
+  pins-1100``). The GDS, the netlist, the parasitics and the clock-layer report are the grade's own.
 - Port budgets. The budgets stay in picoseconds (table Port budgets above), because they are wire
   across the die, and the block takes the whole 91 ps of the shorter period. The hand-off
-  constraints name ``walker.descriptor[195]$_DFF_P_/CLK`` as reference, with a clock arrival of
-  180.7 ps late and 146.6 ps early at SS, and 108.2 and 89.0 ps at FF (model check of
-  signoff-1100-1). At these budgets the block alone has its worst port setup slack at
-  ``die3_ready`` (+24.8 ps at SS) and its worst port hold slack at ``setup_data[40]`` (+5.2 ps at
-  FF).
-- Clock. Insertion delay 213.0 ps and skew 64.8 ps over every register and macro clock pin at SS
+  constraints name ``walker.w1_sum_high[75]$_DFF_P_/CLK`` as reference. At these budgets the
+  block alone has its worst port setup slack at ``die0_ready`` (+25.3 ps at SS) and its worst port
+  hold slack at ``setup_data[41]`` (+5.6 ps at FF).
+- Clock. Insertion delay 211.4 ps and skew 57.6 ps over every register and macro clock pin at SS
   (own check); clock nets above the leaf level on M6 and M7 only.
-- Power. 5.406 mW of standard-cell power on the workload at 0.909 ns (clock 1.675, sequential
-  2.346, combinational 1.384 mW), and 74.9 mW for the eight queue macros at their typical view,
-  against 4.918 and 68.2 mW for 1.3 at 1.0 GHz. Static IR drop is 1.12% with 3.3 mW counted per
-  macro. Leakage at SS and 100 C is 70.0 uW for the standard cells (1.3: 61.8 uW).
-- Timing models. They agree with the flat block within 0.70 ps for setup and 0.36 ps for hold,
-  at both corners in both modes (model check of signoff-1100-1).
+- Power. 5.396 mW of standard-cell power on the workload at 0.909 ns (clock 1.712, sequential
+  2.277, combinational 1.407 mW), and 74.9 mW for the eight queue macros at their typical view.
+  Static IR drop is 1.12% with 3.3 mW counted per macro. Leakage at SS and 100 C is 69.3 uW for the
+  standard cells.
+- Timing models. They agree with the flat block within 0.43 ps for setup and 0.30 ps for hold, at
+  both corners in both modes.
 
-Release 1.5: the 256-entry derivative
--------------------------------------
+The 256-entry derivative
+------------------------
 
-Release 1.5 is a derivative of the part for its own place in the derivative chip's floorplan. Its
-function is that of release 1.3 with every die queue doubled to 256 records, so that a stalled die
-holds up the other three only after 240 records rather than 112 (plan note, section The 256-entry
-derivative). Its ports, their budgets, the clocks, the modes and the long-life grade are those of
-release 1.3 at 1.0 GHz.
+The derivative is for its own place in the derivative chip's floorplan. Its function is that of the
+1.0 GHz layout with every die queue doubled to 256 records, so that a stalled die holds up the
+other three only after 240 records rather than 112 (plan note, section The 256-entry derivative).
+Its ports, their budgets, the clocks, the modes and the long-life grade are those of the 1.0 GHz
+layout.
 
 ``make signoff-deep`` builds the derivative and signs it off with ``signoff/tile_router_deep.toml``,
 and ``make handoff-deep`` writes its hand-off to ``build/deep/handoff`` with the file names of the
-table above. Its small views are committed in ``handoff/1.5``. The figures below are those of run
-deep-1 and its model check model-8 (run record *The 256-entry derivative, first layout*).
-Release 1.5.1 adds two checks to the derivative's testbench and changes no file of the hand-off,
-so the views of ``handoff/1.5`` and the figures below stand for it as well.
+table above. Its small views are committed in ``handoff/1.6/deep``. The figures below are those of
+reset-deep and its model check.
 
 - Outline and pins. The die is 165.888 x 103.950 um (1.5958:1), with the core 2.16 um inside. The
   pins keep their names, widths, sides and order, spread over the new edges by the rules of
   release 1.2: ``setup_`` at y 27.324 to 76.668 um on the west edge, the die bands from die 0 at the
   north (y 80.028 to 98.604 um) to die 3 (y 5.340 to 23.916 um) on the east edge, and clock, reset
-  and test on the south edge from x 6.732 to 159.180 um (``handoff/1.5/tile_router_pins.rpt``).
-  The LEF abstract is new.
+  and test on the south edge from x 6.732 to 159.180 um (``handoff/1.6/deep/tile_router_pins.rpt``).
 - Queue macros. Sixteen ``fakeregfile_128x64`` macros (``queue[0..3].die_queue.bank0_low``,
   ``bank1_low``, ``bank0_high`` and ``bank1_high``, each ``.macro``) in two rows, y 2.160 to
-  35.760 um and 68.160 to 101.760 um. As in release 1.3 the GDS holds them as empty cells, which
-  the chip's DRC and LVS must treat as black boxes.
-- Port budgets. The hand-off constraints name ``walker.w1_sum_high[277]$_DFF_P_/CLK`` as reference.
-  At these budgets the block alone has its worst port setup slack at ``die0_ready`` (+35.5 ps at SS)
-  and its worst hold slack of a functional port at ``setup_data[255]`` (+8.1 ps at FF; the scan
-  inputs down to +6.6 ps at ``scan_in[9]``).
-- Clock. Insertion delay 260.7 ps and skew 67.8 ps over every register and macro clock pin at SS
+  35.760 um and 68.160 to 101.760 um. The GDS holds them as empty cells, which the chip's DRC and
+  LVS must treat as black boxes.
+- Port budgets. The hand-off constraints name ``walker.odd_a_multiples[16]$_DFF_P_/CLK`` as
+  reference. At these budgets the block alone has its worst port setup slack at ``die2_ready``
+  (+36.3 ps at SS) and its worst hold slack at ``die0_ready`` (+6.6 ps at FF; the scan inputs down
+  to +7.8 ps at ``scan_in[10]``).
+- Clock. Insertion delay 259.6 ps and skew 73.0 ps over every register and macro clock pin at SS
   (own check); clock nets above the leaf level on M6 and M7 only. The macro clock pins hang behind
   sixteen bank clock gates, which ``scan_en`` opens in scan shift.
-- Power. 5.272 mW of standard-cell power on the workload (clock 1.332, sequential 2.095,
-  combinational 1.845 mW), and 70.98 mW for the sixteen queue macros at their typical view,
-  against 4.918 and 68.22 mW for release 1.3. Static IR drop is 0.54% with 3 mW counted per macro.
-  Leakage at SS and 100 C is 74.6 uW for the standard cells.
-- Timing models. They agree with the flat block within 0.78 ps for setup and 0.46 ps for hold,
-  at both corners in both modes (model-8).
+- Power. 5.433 mW of standard-cell power on the workload (clock 1.411, sequential 2.202,
+  combinational 1.821 mW), and 70.98 mW for the sixteen queue macros at their typical view,
+  against 4.845 and 68.22 mW for the 1.0 GHz layout. Static IR drop is 0.54% with 3 mW counted per
+  macro. Leakage at SS and 100 C is 72.2 uW for the standard cells.
+- Timing models. They agree with the flat block within 0.89 ps for setup and 0.42 ps for hold,
+  at both corners in both modes.
 
 Queue macros
 ------------
@@ -501,8 +484,8 @@ Queue macros
 The eight ``fakeregfile_128x64`` macros (``queue[0..3].die_queue.low_half.macro`` and
 ``high_half.macro``) are placed in two rows, y 2.160 to 35.760 um and 53.328 to 86.928 um. The north
 row stands 0.012 um below the core edge, so that its M4 pins lie on track. The kit has no layout for
-them, so the GDS holds them as eight instances of an empty cell of that name (signoff-7, as in
-releases 1.0 and 1.1). The
+them, so the GDS holds them as eight instances of an empty cell of that name (reset-1000, as in
+releases 1.0 to 1.3). The
 chip's DRC and LVS must treat that cell as a black box.
 
 Estimates
@@ -513,10 +496,10 @@ and are estimates:
 
 - every timing figure through a macro, which the grade covers with a 1.144 late and 0.90 early
   derate,
-- the clock arrival at the 16 macro clock pins, which were the latest sinks in release 1.1; in 1.2
-  the latest sink is a flip-flop, ``queue[2].writer.staged_first[21]$_DFF_P_`` (229.8 ps,
-  signoff-7),
+- the clock arrival at the 16 macro clock pins, which were the latest sinks in release 1.1; in the
+  1.0 GHz layout of 1.6 the latest sinks are flip-flops, ``queue[1].writer.staged_second[9]$_DFF_P_``
+  and its neighbours (226.0 ps, reset-1000),
 - the power of the macros, counted at the 3 mW of the specification each.
 
 No port arc of the timing models passes through a macro: the worst path of every port starts or ends
-at a flip-flop (model-5).
+at a flip-flop (model check of reset-1000).

@@ -505,8 +505,9 @@ Each of the three is laid out anew from its RTL, with its own settings, outline 
   unchanged.
 
 A metal-only change on the three delivered layouts was not chosen. ``rst_n``'s pin is on the south
-edge, and ``setup_ready``'s register stood near the west pins in the 1.2 layout, so the new net would
-have crossed about half the die on spare buffers in the 400 ps that the pin's budget leaves, on each
+edge at the middle, and the input stage, which holds ``setup_ready``'s register, stands along the
+west pins in the 1.2 layout (``runs/placement.png``), so the new net would have crossed about half
+the die on spare buffers in the 400 ps that the pin's budget leaves, on each
 layout with a frozen table of its own. A new layout times that path with the rest, places the
 register for it, and leaves every spare cell free for a later change. The base layers of the 1.0 GHz
 layout are therefore no longer those of release 1.2; its outline, pins and pin order are.
@@ -517,11 +518,12 @@ The 1.1 GHz grade
 Release 1.4 lays out the release 1.3 function a second time and closes it at 1.1 GHz (909 ps), under
 the same long-life grade and in the same place of the chip floorplan. Outline, pins and their order,
 the queue macros, the grid, the layer rules, the scan chains, the clock gates and the spare cells of
-release 1.2 stay as they are. The grade has its own sources (``build/g1100/src``: the 1.3 copy with
-the patches of ``eco/1100/``), constraints (``constraints/func_1100.sdc``), layout settings
+release 1.2 stay as they are. The grade has its own sources (``build/g1100/src``: the patched copy
+of ``eco/``, from release 1.6 with the reset mend, and the patches of ``eco/1100/``), constraints (``constraints/func_1100.sdc``), layout settings
 (``flow/config_1100.mk``, which reads ``flow/config.mk`` first), sign-off configuration
 (``signoff/tile_router_1100.toml``) and build folder (``build/g1100``). ``make signoff-1100`` builds
-and signs it off, and nothing of it reaches the 1.2 and 1.3 builds.
+and signs it off, and nothing of it reaches the other builds. Release 1.6 laid the grade out again
+from the mended copy with the same settings (Release 1.6).
 
 Budgets
 ~~~~~~~
@@ -691,11 +693,11 @@ The function is that of release 1.3 with only the queue depth changed. Records, 
 fence, the reset behaviour and the shape of the admission rule stay, and so do the 13 cycles to the
 first flit and the 3.00 cycles per four-die primitive. The constraints, the grade change, the port
 budgets, the layer rules, the scan chains, the clock gating and the spare cells are those of the
-1.0 GHz grade. The derivative has its own sources (``build/deep/src``: the 1.3 copy with the patches
-of ``eco/deep/``), layout settings (``flow/config_deep.mk``, which reads ``flow/config.mk`` first),
+1.0 GHz grade. The derivative has its own sources (``build/deep/src``: the patched copy of ``eco/``,
+from release 1.6 with the reset mend, and the patches of ``eco/deep/``), layout settings (``flow/config_deep.mk``, which reads ``flow/config.mk`` first),
 sign-off configuration (``signoff/tile_router_deep.toml``) and build folder (``build/deep``).
-``make signoff-deep`` builds and signs it off, and nothing of it reaches the 1.2, 1.3 and 1.4
-builds.
+``make signoff-deep`` builds and signs it off, and nothing of it reaches the other builds. Release
+1.6 laid it out again from the mended copy with the same settings (Release 1.6).
 
 Queue
 ~~~~~
@@ -738,8 +740,9 @@ is released, and the figure counts the records that die 0 then sends, each check
 expected stream. An acceptance sees only the packets accepted up to ten edges before it, so the run
 gives 126 records (42 packets) on the release 1.3 RTL and 255 (85 packets) on the derivative. The
 goal is at least 230. The 64-cycle stop rule holds only for primitives of fewer than 64 windows,
-because a larger one keeps ``setup_ready`` low while it walks. ``make stall-1.3`` runs the
-derivative's bench on the release 1.3 RTL for the figure beside it.
+because a larger one keeps ``setup_ready`` low while it walks. ``make stall-128`` runs the
+derivative's bench on the 128-entry RTL of the 1.0 GHz layout for the figure beside it (126 in
+release 1.6 as in 1.3).
 
 The full-queue case of release 1.3 (``full_queue``) expects the west port to stop after about 112
 records of a stalled die, and its stop and hold checks fail on the derivative while every record
@@ -752,7 +755,8 @@ that count above 240 and at most 256, and behind a fill of 228 records a box of 
 reach every die must hold the walk with the count above 250 and at most 256. After each release,
 ``setup_ready`` must be back within two edges plus the fence bound of the edge at which die 0 is
 down to the limit again, the walk within two edges plus the 13-cycle latency bound, and every held
-record must arrive in order. The derivative gives 252 and 254, and the 1.3 RTL stops at 123.
+record must arrive in order. The derivative gives 252 and 254, and the 128-entry RTL stops at 123
+(``make full-queue-deep-128``).
 
 The bank clock gates carry no function, so no port shows one that opens too often. The
 derivative's bench therefore watches them at the macros: its model of ``fakeregfile_128x64``
@@ -828,7 +832,7 @@ The pins follow the rules of release 1.2 on the new edges: the 258 ``setup_`` pi
 over the middle 60% of the west edge (27.3 to 76.7 um), the four die bands of 130 pins each over
 90% of a quarter of the east edge in die order from the north (die 0 at 80.0 to 98.6 um, die 3 at
 5.3 to 23.9 um), and clock, reset, scan enable and the 32 scan pins on the south edge with the
-clock at its centre. The pin report is ``handoff/1.5/tile_router_pins.rpt``.
+clock at its centre. The pin report is ``handoff/1.6/deep/tile_router_pins.rpt``.
 
 Wires over the macros
 ~~~~~~~~~~~~~~~~~~~~~

@@ -197,7 +197,8 @@ The bad inputs were made in scratch folders and are not kept.
      - ``command 3464 not accepted for 20001 cycles``, ``BENCH FAIL``: the first hold fill of 228
        records is never accepted by 128-entry queues
    * - queue-limit checks of ``full_queue_deep`` (derivative's bench, from e4a83e4)
-     - the release 1.3 RTL (``make full-queue-deep-1.3``); copies of the derivative's RTL with the
+     - the release 1.3 RTL (``make full-queue-deep-1.3`` at e4a83e4, ``full-queue-deep-128`` from
+       release 1.6); copies of the derivative's RTL with the
        admission limit 26 below the walk limit, the admission limit equal to the walk limit, the
        walk limit at depth - 12, the walk limit at depth + 2, the admission flag one edge late and
        the walk flag one edge late; copies of the case without its limits command and without its
@@ -517,3 +518,20 @@ pins against its own enables, and the bench fails the first edge at which a bank
 without an access or misses one (design review D6). The sign-off run deep-2 catches mutant 12 in
 its stall run, and the draw is otherwise unchanged: 29 of 30 mutants caught over all modules (one
 proved equivalent) and 19 of 20 in control logic, with 26 and 96 left.
+
+Surviving mutants of release 1.6
+--------------------------------
+
+The sign-off runs of the three layouts of release 1.6 (reset-1) drew from the mended RTL and left
+the same mutations as before, under the same numbers:
+
+- the 1.0 GHz layout and the 1.1 GHz grade: 13 (a macro write clock inverted), 26 (die 0 lost from
+  the first-window reach of home die 3) and 96 (bit 10 of the walker's window count stuck at 0);
+  28 of 30 caught over all modules (one proved equivalent) and 19 of 20 in control logic;
+- the derivative: 26 and 96; 29 of 30 and 19 of 20.
+
+They are release 1.0's mutants 13, 25 and 95, and the arguments above hold: the write clock, the
+walker and the window count are unchanged by the mend, which touches only the clear of
+``setup_ready``'s register. No mutant of the draws sits on the new ``rst_n`` term, so the bench's
+new check was not exercised by the mutants check; it was seen to fail on the release 1.3 RTL
+(table above).

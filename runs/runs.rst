@@ -495,3 +495,34 @@ Liberty and are estimates.
      - layout and hand-off equal to release 1.5, file for file; mutant 12 caught; SIGNOFF PASS for
        1.5.1, 1.4, 1.3 and 1.2
      - release-1.5.1.rst
+   * - reset-1000
+     - 1abed72 (working build)
+     - ``make signoff-1000 --record``: the 1.0 GHz layout of release 1.6, the mended RTL laid out
+       anew on the 1.2 outline and pins, with the routed-wire slew margin
+     - +23.4
+     - 0
+     - +5.8 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - 4,317.9 um2, 4.845 mW; SIGNOFF PASS
+     - reset-1.rst
+   * - reset-1100
+     - 1abed72 (working build)
+     - ``make signoff-1100 --record``: the 1.1 GHz grade laid out again from the mended RTL
+     - +14.1
+     - 0
+     - +6.1 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - 4,295.1 um2, 5.396 mW; SIGNOFF PASS
+     - reset-1.rst
+   * - reset-deep
+     - 1abed72 (working build)
+     - ``make signoff-deep --record``: the derivative laid out again from the mended RTL
+     - +26.4
+     - 0
+     - +5.2 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - 4,642.1 um2, 5.433 mW, 255 stalled records; SIGNOFF PASS
+     - reset-1.rst
