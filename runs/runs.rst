@@ -526,3 +526,16 @@ Liberty and are estimates.
      - 0 deck markers beyond a stock block's
      - 4,642.1 um2, 5.433 mW, 255 stalled records; SIGNOFF PASS
      - reset-1.rst
+   * - release-1.6
+     - 7f7fa0b
+     - ``make signoff-1000``, ``make signoff-1100``, ``make signoff-deep`` and ``make signoff`` from
+       a clean checkout, ``--release`` for the three, their hand-offs and model checks,
+       ``make stall-128`` and ``make full-queue-deep-128``
+     - +23.4, +14.1, +26.4
+     - 0
+     - +5.8, +6.1, +5.2 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layouts equal to reset-1; SIGNOFF PASS for all three (1.1 GHz after a rerun of its killed
+       routing check) and for 1.2
+     - release-1.6.rst
