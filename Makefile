@@ -438,6 +438,25 @@ full-queue-deep-128: deep-sources
 	$(MAKE) --no-print-directory bench SIM_DIR=build/tb/full_queue_deep_128 $(DEEP_BENCH_ON_128) \
 	  BENCH_RUNS=test=full_queue_deep,macro_clocks=off
 
+# The derivative's full-queue case with every fill and limit derived from a depth of 128 (admission
+# limit 112, walk limit 122), on the RTL of the 1.0 GHz layout. The case is written into the build
+# on each run. The bench reads its cases from build/deep/src/tests/cases below its working folder,
+# so it runs from a folder of its own. FULL_QUEUE_128_RTL and FULL_QUEUE_128_MODELS point it at
+# another RTL, such as the derivative's, on which it must fail.
+FULL_QUEUE_128_DIR := $(ROOT)/build/tb/full_queue_128
+FULL_QUEUE_128_RTL ?= $(ECO_SOURCE_DIR)/rtl
+FULL_QUEUE_128_MODELS ?= $(addprefix $(ROOT)/,$(SIM_MODELS)) $(DEEP_SOURCE_DIR)/tb/macro_clock_watch.sv
+
+.PHONY: full-queue-128
+full-queue-128: deep-sources
+	rm -rf $(FULL_QUEUE_128_DIR)
+	python3 scripts/full_queue_case.py $(DEEP_SOURCE_DIR)/model \
+	  $(FULL_QUEUE_128_DIR)/run/build/deep/src/tests/cases --depth 128
+	$(MAKE) --no-print-directory -C $(FULL_QUEUE_128_DIR)/run -f $(ROOT)/tools/sim.mk bench \
+	  SIM_DIR=$(FULL_QUEUE_128_DIR) BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv \
+	  BENCH_RTL_DIR=$(FULL_QUEUE_128_RTL) BENCH_MODELS="$(FULL_QUEUE_128_MODELS)" \
+	  BENCH_RUNS=test=full_queue_128,macro_clocks=off
+
 # The full-queue case of the 128-entry queues on the derivative. Its stops are set for them, so
 # it fails there by design, and the derivative's bench runs full_queue_deep in its place.
 full-queue-deep: deep-sources

@@ -405,3 +405,65 @@ It was fixed in the RTL of every layout for release 1.6.
      - the bench's check that ``setup_ready`` is 0 in the cycle after edge r, at every reset of
        every run; the reset and fence cases fail by it on the release 1.3 RTL
        (``runs/checks.rst``); the timing of the three layouts of release 1.6 in their sign-off
+
+Review of the interface note (release 1.6.1)
+--------------------------------------------
+
+These were found by reading the interface note against the plan and against what a die and
+primitive setup can see at the ports. The design is unchanged; each fix is in the interface note,
+and I1 also in the integration notes (Reset) and I4 in the plan (The 256-entry derivative,
+Capacity).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The note told a die to drop a primitive left incomplete by a reset, which a die cannot see:
+       records carry no count or end mark, and a reset can cut die 1's stream of a two-window
+       primitive after its first mask so that it looks like a whole one.
+     - serious
+     - The chip tells every die's receiving logic of a router reset outside these ports, and the
+       die drops the primitive it has open (Reset).
+     - document only
+   * - I2
+     - Whether setup may drop ``setup_valid`` or change ``setup_data`` before the transfer was not
+       stated.
+     - minor
+     - It may; the router takes what is on the port at the transfer edge (Ports).
+     - document only
+   * - I3
+     - The latency bound's condition "the port holds no earlier record" named no edge.
+     - minor
+     - Every earlier record for the die taken by the accepting edge, ready 1 from then on (Flow
+       control).
+     - the bench's bound in every run at a port that is empty when the record arrives and whose
+       ready stayed 1 from the acceptance, which includes this case
+   * - I4
+     - "About 112 records" could not be checked, the 128-entry build had no bounds, the count at
+       the walk's hold could include windows not yet walked, and "room for one more primitive" is
+       false for a 64-window box.
+     - moderate
+     - The count and its bounds: stop above 112 and at most 128, walk hold above 122 and at most
+       128 (240, 250 and 256 in the derivative), counting only walked windows at the hold; room
+       for the first window of one more primitive (Flow control; plan, Capacity).
+     - ``make full-queue-128``: stop at 123, walk hold at 126
+   * - I5
+     - A packet that gives no record had a drain edge only in an idle router.
+     - minor
+     - In a busy router it leaves no earlier than those edges, and no later than them counted
+       from the edge after which nothing of the packets ahead remains (Fence).
+     - ``test=fence`` checks only a looser bound behind such a packet (8 cycles, and 8 more plus
+       the windows for each packet after the last record)
+   * - I6
+     - Nothing bounded the vertices, and clamping the box or c of a guard-band triangle would move
+       an edge inward and lose covered tiles.
+     - moderate
+     - Rule 5: every vertex within -4096 to 4095.875 pixels, setup clips a primitive that reaches
+       further (Rules for primitive setup).
+     - document only

@@ -161,6 +161,10 @@ Reset
 register of ``setup_ready`` in the input stage, and both paths are timed with it arriving up to
 600 ps after the clock edge. What each port does around a reset is in the interface note.
 
+Nothing at the die ports marks a reset, and the packets and records in flight are lost with it. The
+chip must therefore tell the receiving logic of every die of a reset of the router by a path outside
+the router's ports, and each die then drops the primitive that it has open.
+
 Port budgets
 ------------
 

@@ -84,9 +84,10 @@ Ports
 
 A transfer takes place at an edge where valid and ready are both 1. ``setup_ready`` may rise and fall
 whether or not ``setup_valid`` is 1, and the sender may raise ``setup_valid`` without waiting for
-``setup_ready``. Once ``dieN_valid`` is 1 it stays 1, and ``dieN_data`` stays unchanged, until the
-transfer. ``dieN_data`` also keeps its value while ``dieN_valid`` is 0, so it changes only at the edge
-that presents the next record.
+``setup_ready``. The sender may also drop ``setup_valid`` or change ``setup_data`` before the
+transfer; the router takes the packet on the port at the transfer edge. Once ``dieN_valid`` is 1 it
+stays 1, and ``dieN_data`` stays unchanged, until the transfer. ``dieN_data`` also keeps its value
+while ``dieN_valid`` is 0, so it changes only at the edge that presents the next record.
 
 Packets
 -------
@@ -170,8 +171,10 @@ The router's test is conservative only if setup follows these rules. The router 
 2. Setup scales each edge so that \|a\| + \|b\| is at most 2047, and rounds a and b to integers first.
 3. Setup then takes c as the smallest integer for which E_k is at least 0 at all three vertices
    (exact arithmetic). Rounding the original c upwards is not enough, because rounding a and b moves
-   the edge. With \|a\| + \|b\| at most 2047, c fits in 24 bits on a 4096-pixel screen.
+   the edge. With \|a\| + \|b\| at most 2047, c fits in 24 bits for vertices in the range of rule 5.
 4. Setup writes the box as the bounding box of the three vertices, rounded outwards to 1/8 pixel.
+5. Every vertex lies within -4096 to 4095.875 pixels. Setup clips a primitive that reaches further
+   before it sends it.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -225,6 +228,8 @@ holds no packet and no record, a fence included.
   leaves the die split at edge e + 6 + n. A primitive whose tile rectangle is empty has no window and
   leaves when the range stage takes it from the input buffer, at edge e + 1 in an idle router. A
   configuration accepted at edge e into an idle router takes effect, and leaves, at edge e + 2.
+  In a router that is not idle, such a packet leaves no earlier than these edges, and no later than
+  them counted from the edge after which the router holds nothing of the packets ahead of it.
 - With nothing outstanding, edge d is edge a.
 
 ``setup_ready`` is 0 after every edge from edge a to edge d, so no packet behind the fence is accepted
@@ -343,16 +348,19 @@ Flow control and performance
 
 - Records wait in a queue of 128 entries per die (256 in the derivative), so a die that holds
   ``dieN_ready`` low stops only primitives that reach it, until its queue is nearly full.
-- The west port stops once a stalled die's queue holds about 112 records (240 in the derivative).
+- The count of a die is the records of its accepted packets that it has not taken, less the three of
+  its output buffer. The west port stops with a stalled die's count above 112 and at most 128 (above
+  240 and at most 256 in the derivative).
   With one-window primitives that reach all four dies offered back to back, and the stalled die
   released once ``setup_ready`` has been 0 for 64 cycles in a row, that die then receives 126
   records (255 in the derivative, at least 230 required).
 - The router accepts a packet only when every enabled die's queue has room for all the work already
-  accepted and one more primitive. A die that is stalled with a nearly full queue therefore stops the
-  west port for every die. This keeps the latency bound below at every idle port.
+  accepted and the first window of one more primitive. A die that is stalled with a nearly full queue
+  therefore stops the west port for every die. This keeps the latency bound below at every idle port.
 - A primitive of one window reaches its first die port record no more than 13 cycles after the edge at
-  which the west port accepted it, when that die's port holds no earlier record and has
-  ``dieN_ready`` at 1. This holds whatever work is queued ahead of it for other dies.
+  which the west port accepted it, when every earlier record for that die has been taken by the
+  accepting edge, and ``dieN_ready`` is 1 from then on. This holds whatever work is queued ahead of it
+  for other dies.
 - A stream of one-window primitives that each reach all four dies, with every ``dieN_ready`` at 1, is
   accepted and delivered at one primitive every 3 cycles (three records on each die port).
 - More generally, let primitives of n windows each (n = 1 to 8) be offered back to back to an idle
@@ -362,10 +370,12 @@ Flow control and performance
   keep it busy.
 - A large primitive is walked at one window a cycle.
 - The walk stops in front of a window only while a die that the window can reach has a nearly full
-  queue. A window can reach a die when one of its tiles, clipped to the tile rectangle, belongs to that
-  die after the remap, whether or not the edges cover the tile. The last window of a row can be one
-  tile wide, and the last row of windows one tile high. Such a window cannot reach the dies of the
-  other column or row parity, and the other dies receive its records while one of those is stalled.
+  queue: a count above 122 and at most 128 (above 250 and at most 256 in the derivative), which here
+  counts only the records of windows already walked. A window can reach a die when one of its tiles,
+  clipped to the tile rectangle, belongs to that die after the remap, whether or not the edges cover
+  the tile. The last window of a row can be one tile wide, and the last row of windows one tile high.
+  Such a window cannot reach the dies of the other column or row parity, and the other dies receive
+  its records while one of those is stalled.
 
 Reset
 -----
@@ -382,8 +392,10 @@ first after it at which ``rst_n`` is 1.
 - From edge h + 1 the router is idle with the reset configuration (4096 x 4096 pixels, 16-pixel tiles,
   all dies enabled), and ``setup_ready`` is 1 after it. A packet offered in the cycle after edge h + 1
   is accepted at edge h + 2.
-- The first record that a die receives after a reset is always a descriptor's first record. A die must
-  drop a primitive whose descriptor or masks are incomplete when its stream ends.
+- Nothing at the die ports marks a reset, and the packets and records in flight are lost with it, so
+  the chip must tell the receiving logic of every die of a reset of this router outside these ports.
+  A die then drops the primitive that it has open. The first record that a die receives after a
+  reset is always a descriptor's first record.
 - ``dieN_data`` is not reset. It holds its last value, or is unknown until the first record.
 - A functional reset is functional mode, so ``scan_en`` must be 0 through it, from before edge r, as
   the chip's test controller holds it. The reset stages and every other register are scan flip-flops,

@@ -750,13 +750,16 @@ matches (``make full-queue-deep``). The derivative's bench runs ``full_queue_dee
 which the case generator writes from the same function with every fill and limit derived from a
 depth of 256. From release 1.5.1 the case also carries the limits and checks them by name. The
 count of a stalled die is taken at the ports as the records of its accepted packets that it has not
-taken, less the three of its port's output buffer. With die 0 stalled, the west port must stop with
-that count above 240 and at most 256, and behind a fill of 228 records a box of 64 windows that
-reach every die must hold the walk with the count above 250 and at most 256. After each release,
+taken, less the three of its port's output buffer. At the walk's hold it counts only the records of
+windows already walked. With die 0 stalled, the west port must stop with that count above 240 and at
+most 256, and behind a fill of 228 records a box of 64 windows that reach every die must hold the
+walk with the count above 250 and at most 256. After each release,
 ``setup_ready`` must be back within two edges plus the fence bound of the edge at which die 0 is
 down to the limit again, the walk within two edges plus the 13-cycle latency bound, and every held
 record must arrive in order. The derivative gives 252 and 254, and the 128-entry RTL stops at 123
-(``make full-queue-deep-128``).
+(``make full-queue-deep-128``). The same stop, hold and resumption checks hold for the 128-entry
+build with 112, 122 and 128: ``make full-queue-128`` runs the case with every fill and limit derived
+from a depth of 128 on the RTL of the 1.0 GHz layout, which stops at 123 and holds the walk at 126.
 
 The bank clock gates carry no function, so no port shows one that opens too often. The
 derivative's bench therefore watches them at the macros: its model of ``fakeregfile_128x64``

@@ -232,6 +232,14 @@ The bad inputs were made in scratch folders and are not kept.
      - ``test=reset cycle 26: setup_ready is not 0 in the cycle after the reset edge`` and
        ``test=fence cycle 20390: ...``, ``BENCH FAIL``; the other eight runs pass, and all ten pass
        on the RTL of release 1.6
+   * - ``make full-queue-128`` (derivative's bench with the case derived from a depth of 128,
+       release 1.6.1)
+     - the derivative's RTL in place of the 128-entry RTL (``FULL_QUEUE_128_RTL`` and
+       ``FULL_QUEUE_128_MODELS``); the case writer pointed at the unpatched ``model/``, whose
+       ``full_queue`` takes no depth
+     - ``west port never stopped for 200 cycles (longest 2)`` first, then the stop, walk-hold and
+       resumption checks, ``BENCH FAIL``; ``FAIL full-queue case: model/gen_cases.py has no
+       full_queue with a depth``, exit 1
    * - bench and four-state guards on an empty RTL folder
      - ``BENCH_RTL_DIR`` and ``XCHECK_RTL_DIR`` pointed at an empty folder
      - before the fix the guards passed and the simulator failed in elaboration; from 547767e:
