@@ -539,3 +539,16 @@ Liberty and are estimates.
      - layouts equal to reset-1; SIGNOFF PASS for all three (1.1 GHz after a rerun of its killed
        routing check) and for 1.2
      - release-1.6.rst
+   * - release-1.6.1
+     - 5cf9ac2
+     - ``make signoff-1000``, ``make signoff-1100``, ``make signoff-deep`` and ``make signoff`` from
+       a clean checkout, ``--release`` for the three, their hand-offs and model checks,
+       ``make stall-128``, ``make full-queue-deep-128`` and ``make full-queue-128``
+     - +23.4, +14.1, +26.4
+     - 0
+     - +5.8, +6.1, +5.2 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layouts and views equal to release 1.6; SIGNOFF PASS for all three and for 1.2;
+       ``full_queue_128`` stop at 123, walk hold at 126
+     - release-1.6.1.rst
