@@ -17,7 +17,7 @@ XCHECK_TOP = tile_router_xcheck_tb
 
 # run names as the sign-off bench names them, commas between plusargs
 BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=config test=edges \
-             test=latency test=full_queue test=reset test=toggle
+             test=latency test=row_hold test=full_queue test=reset test=toggle
 
 comma := ,
 
