@@ -80,8 +80,8 @@ xcheck-1.2:
 	  XCHECK_MODELS="build/own/scan_shift/cells.v build/own/scan_shift/clock_gates.v"
 
 # RELEASE 1.6 SOURCES
-# rtl/, tb/, tests/cases/ and model/ stay as release 1.2 has them, so that make still rebuilds the
-# 1.2 layout. The fence packet and the reset mend of setup_ready are patches in eco/ to the RTL and
+# rtl/ and tb/ stay as release 1.2 has them, so that make still rebuilds the 1.2 layout, and
+# tests/cases/ and model/ keep its cases beside the row_hold cases of release 1.6.2. The fence packet and the reset mend of setup_ready are patches in eco/ to the RTL and
 # the bench, applied here in this order to a fresh copy. The copy is made again whenever a patch or
 # a copied file changes. The patches are named, so that those of a grade or derivative in a folder
 # below never reach this copy.
@@ -456,6 +456,39 @@ full-queue-128: deep-sources
 	  SIM_DIR=$(FULL_QUEUE_128_DIR) BENCH_TB=$(DEEP_SOURCE_DIR)/tb/tile_router_tb.sv \
 	  BENCH_RTL_DIR=$(FULL_QUEUE_128_RTL) BENCH_MODELS="$(FULL_QUEUE_128_MODELS)" \
 	  BENCH_RUNS=test=full_queue_128,macro_clocks=off
+
+# THE LAST-ROW FAULT OF THE WALKER
+# tests/cases/row_hold_fault.patch makes the walker judge the first window of a last row of windows
+# by the wrong height. The row_hold case must fail by its hold check on copies of the release 1.2
+# RTL, the patched RTL and the derivative's RTL with the fault (row_hold_deep on the derivative's
+# bench). The copies are written into the build on each run, and the target fails if any run
+# passes or fails by another check. ROW_HOLD_FAULT_PATCH points it at another patch.
+ROW_HOLD_FAULT_DIR := $(ROOT)/build/tb/row_hold_fault
+ROW_HOLD_FAULT_PATCH ?= tests/cases/row_hold_fault.patch
+
+.PHONY: row-hold-fault
+row-hold-fault: deep-sources
+	rm -rf $(ROW_HOLD_FAULT_DIR)
+	set -e; for copy in base:rtl eco:$(ECO_SOURCE_DIR)/rtl deep:$(DEEP_SOURCE_DIR)/rtl; do \
+	  name=$${copy%%:*}; mkdir -p $(ROW_HOLD_FAULT_DIR)/$$name; \
+	  cp -r $${copy#*:} $(ROW_HOLD_FAULT_DIR)/$$name/rtl; \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ROW_HOLD_FAULT_DIR)/$$name < $(ROW_HOLD_FAULT_PATCH); \
+	done
+	! $(MAKE) --no-print-directory bench SIM_DIR=$(ROW_HOLD_FAULT_DIR)/base \
+	  BENCH_RTL_DIR=$(ROW_HOLD_FAULT_DIR)/base/rtl BENCH_RUNS=test=row_hold
+	! $(MAKE) --no-print-directory bench SIM_DIR=$(ROW_HOLD_FAULT_DIR)/eco \
+	  BENCH_TB=$(ECO_SOURCE_DIR)/tb/tile_router_tb.sv BENCH_RTL_DIR=$(ROW_HOLD_FAULT_DIR)/eco/rtl \
+	  BENCH_RUNS=test=row_hold
+	! $(MAKE) --no-print-directory bench SIM_DIR=$(ROW_HOLD_FAULT_DIR)/deep $(DEEP_BENCH) \
+	  BENCH_RTL_DIR=$(ROW_HOLD_FAULT_DIR)/deep/rtl BENCH_MODELS="$(DEEP_BENCH_MODELS)" \
+	  BENCH_RUNS=test=row_hold_deep
+	set -e; for run in base/test=row_hold eco/test=row_hold deep/test=row_hold_deep; do \
+	  log=$(ROW_HOLD_FAULT_DIR)/$$run.log; \
+	  if grep 'BENCH FAIL' $$log | grep -qv 'waits for record'; then \
+	    echo "row-hold-fault: $$run failed by another check"; exit 1; fi; \
+	  grep -q 'BENCH FAIL.*waits for record' $$log || { echo "row-hold-fault: $$run passed"; exit 1; }; \
+	  echo "row-hold-fault: $$run fails by its hold check ($$(grep -c 'waits for record' $$log) times)"; \
+	done
 
 # The full-queue case of the 128-entry queues on the derivative. Its stops are set for them, so
 # it fails there by design, and the derivative's bench runs full_queue_deep in its place.

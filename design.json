@@ -43,6 +43,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=row_hold",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=config",

@@ -460,9 +460,10 @@ Fence change
 ------------
 
 Release 1.3 added the fence of the interface note (Packets, Fence). Its RTL and bench changes are
-the patches ``eco/fence_rtl.patch`` and ``eco/fence_bench.patch``, so that ``rtl/``, ``tb/``,
-``tests/cases/`` and ``model/`` stay as release 1.2 has them and ``make`` still rebuilds the 1.2
-database.
+the patches ``eco/fence_rtl.patch`` and ``eco/fence_bench.patch``, so that ``rtl/`` and ``tb/`` stay
+as release 1.2 has them and ``make`` still rebuilds the 1.2 database. ``tests/cases/`` and
+``model/`` keep release 1.2's cases unchanged; release 1.6.2 adds the ``row_hold`` cases beside
+them.
 
 Function. A fence waits in the input buffer while the router holds anything of an earlier packet. The
 range stage does not take it meanwhile, so ``in_valid`` stays 1, and the admission term

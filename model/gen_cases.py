@@ -465,6 +465,70 @@ def edge_cases(case):
     case.prim(Primitive((0, 0, 2047, 2047), [(1, 1, 0), (-1, 2, 300), (0, 0, 0)], reserved=3))
 
 
+def row_hold(case, depth=128):
+    """Two stalled dies behind a walk whose last row of windows is one tile high.
+
+    The box spans the screen's 256 columns, 32 windows a row, and two rows of
+    windows, the second one tile high. The second row is on the parity of the
+    last held die and of the watched die, and cannot reach the first held die.
+    The last held die's count passes the walk limit (122 for queues of 128
+    entries) about half way along the second row, so the walk must stop in
+    front of a window of that row or earlier. Over the fills the first held
+    die's count passes the walk limit at each of the first row's last windows
+    in turn, and the walk may stop for it only in the first row. So the
+    watched die never waits for its record of the second row's first window.
+    """
+    from tile_router_model import WIN_ROWS
+
+    rng = case.rng
+
+    # four-die work first, so that every die's stream is long enough for the
+    # hold check's single group below
+    for _ in range(40):
+        case.prim(four_die_prim(rng))
+    case.drain()
+
+    # Boxes one tile high give the die two descriptor records and one mask
+    # record a window, and the die of the other column parity one fewer.
+    def hold(die, fill):
+        boxes = -(-fill // 32)
+        for number in range(boxes):
+            records = (fill + number) // boxes
+            tx = rng.randrange(0, 128 - 4 * (records - 3)) * 2 + (die & 1)
+            ty = rng.randrange(0, 128) * 2 + (die >> 1)
+            case.prim(box_primitive(tx, ty, tx + 8 * (records - 3), ty))
+
+    # Counts are records held less the three of the output buffer. The first
+    # row gives each held die two descriptor records and 32 mask records.
+    row_windows = 32
+    walk_limit = depth - 6
+    first_fills = range(walk_limit - 34, walk_limit - 16)
+    last_fill = walk_limit - 46
+    for first_held in range(DIES):
+        last_held = first_held ^ 2
+        watched = first_held ^ 3
+        held = (1 << first_held) | (1 << last_held)
+        for fill in first_fills:
+            case.ready(held, LOW)
+            hold(first_held, fill)
+            hold(last_held, last_fill)
+            case.drain(ALL_DIES & ~held)
+
+            ty = rng.randrange(0, 120) * 2 + (watched >> 1)
+            watched_record = len(case.streams[watched]) + 2 + row_windows
+            case.prim(box_primitive(0, ty, 8 * row_windows - 1, ty + WIN_ROWS))
+            case.wait(400)
+            if len(case.streams[watched]) > 2 * watched_record:
+                raise ValueError("row_hold: the hold check's group is too short")
+            case.hold_check(watched, 0, watched_record + 1)
+            case.ready(held, HIGH)
+            case.drain()
+
+
+def row_hold_deep(case):
+    row_hold(case, depth=256)
+
+
 def latency(case):
     rng = case.rng
 
@@ -680,6 +744,8 @@ TESTS = {
     "config": (config_changes, 13),
     "edges": (edge_cases, 14),
     "latency": (latency, 15),
+    "row_hold": (row_hold, 22),
+    "row_hold_deep": (row_hold_deep, 23),
     "full_queue": (full_queue, 16),
     "reset": (reset_cases, 17),
     "toggle": (toggling, 18),

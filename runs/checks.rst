@@ -240,6 +240,15 @@ The bad inputs were made in scratch folders and are not kept.
      - ``west port never stopped for 200 cycles (longest 2)`` first, then the stop, walk-hold and
        resumption checks, ``BENCH FAIL``; ``FAIL full-queue case: model/gen_cases.py has no
        full_queue with a depth``, exit 1
+   * - ``row_hold`` and ``row_hold_deep`` (bench, release 1.6.2)
+     - copies of the RTL of release 1.2, of the patched copy and of the derivative's RTL with
+       ``tests/cases/row_hold_fault.patch`` (``make row-hold-fault``); the same target with a patch
+       that changes only a comment
+     - ``die 3 waits for record 1200, of a window that the stalled die does not hold`` and three
+       more, one for each held die, at fill 95 on both 128-entry copies; ``die 3 waits for record
+       2192, ...`` and three more at fill 223 on the derivative, ``BENCH FAIL``; with the comment
+       patch the first run passes and the target stops, exit 2. The nine other runs of the bench
+       pass on the release 1.2 copy with the fault
    * - bench and four-state guards on an empty RTL folder
      - ``BENCH_RTL_DIR`` and ``XCHECK_RTL_DIR`` pointed at an empty folder
      - before the fix the guards passed and the simulator failed in elaboration; from 547767e:

@@ -35,7 +35,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -32,11 +32,11 @@
+@@ -32,26 +32,27 @@
    "bench": {
      "top": "tile_router_tb",
      "files": [
@@ -49,7 +49,11 @@
      ],
      "seconds": 40,
      "timescale": "1ns/1ps",
-@@ -46,11 +46,12 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=latency",
+-      "+test=row_hold",
++      "+test=row_hold_deep",
        "+test=random +seed=1",
        "+test=random +seed=2",
        "+test=config",
@@ -64,7 +68,7 @@
      ]
    },
    "spec": "doc/interface.rst",
-@@ -60,7 +61,7 @@
+@@ -61,7 +62,7 @@
    ],
    "platform": "asap7",
    "flow": {
