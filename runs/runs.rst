@@ -552,3 +552,17 @@ Liberty and are estimates.
      - layouts and views equal to release 1.6; SIGNOFF PASS for all three and for 1.2;
        ``full_queue_128`` stop at 123, walk hold at 126
      - release-1.6.1.rst
+   * - release-1.6.2
+     - 9de1f2d
+     - ``make signoff-1000``, ``make signoff-1100``, ``make signoff-deep`` and ``make signoff`` from
+       a clean checkout, ``--release`` for the three, their hand-offs and model checks,
+       ``make stall-128``, ``make full-queue-deep-128``, ``make full-queue-128`` and
+       ``make row-hold-fault``
+     - +23.4, +14.1, +26.4
+     - 0
+     - +5.8, +6.1, +5.2 (FF, both modes)
+     - n/a
+     - 0 deck markers beyond a stock block's
+     - layouts and views equal to release 1.6; SIGNOFF PASS for all three and for 1.2, with
+       ``row_hold``; the fault run fails by the hold check in all three RTL copies
+     - release-1.6.2.rst
